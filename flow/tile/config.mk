@@ -24,10 +24,12 @@ export LAYER_PARASITICS_FILE = $(TILE_ROOT)/flow/common/layer_rc.tcl
 
 # Floorplan
 # The outline is sized for a routed utilization of 52%: the synthesized area
-# with scan flops, plus 15% for clock tree, repair and hold buffers (the kit
-# grows 8 to 24%), over 0.52, twice as tall as wide.
+# with scan flops, plus the growth from clock tree, repair and hold buffers,
+# over 0.52, twice as tall as wide. The growth is the 6.4% measured on the
+# routed tile of run T4 (5,006.8 to 5,325.2 um2), since timing met there
+# with little repair. The first pass assumed 15% and routed at 48.0%.
 export TILE_UTILIZATION = 0.52
-export TILE_GROWTH = 0.15
+export TILE_GROWTH = 0.064
 export TILE_ASPECT = 2.0
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
