@@ -47,7 +47,7 @@ foreach iterm [concat $tile_pins $strip_sinks] {
 # One buffer and the net that it drives
 set ::trunk_nets [list [$root_net getName]]
 proc trunk_buffer {name x y input} {
-  set inst [odb::dbInst_create $::block $::buffer_master $name]
+  set inst [odb::dbInst_create $::block $::buffer_master ${name}_buffer]
   set output [odb::dbNet_create $::block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input

@@ -62,6 +62,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/common/after_clock_tree.tcl
 export HOLD_SLACK_MARGIN = 8
 
+# Repair margins
+# Slew at the tiles' scan_en pins came out 7% over their limit after
+# routing (run P3), and one counter's gate enable 7 ps short, so repair
+# leaves that much in hand.
+export SLEW_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 

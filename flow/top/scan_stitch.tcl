@@ -1,5 +1,5 @@
-# Top scan: the strip's own segment ahead of each tile chain, and a lockup
-# latch where a chain leaves a tile
+# Top scan: each tile chain, a lockup latch where a chain leaves a tile, and
+# the strip's own segment at the end
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -64,72 +64,9 @@ foreach net [$block getNets] {
   odb::dbNet_destroy $net
 }
 
-# Segments
-# Chain j takes the j-th of eight columns of equal count from west to east
-# and runs up and down lanes 2 to 4 um wide inside it, over the column's
-# clk_cfg flops first and then its clk_core flops. It enters from the
-# net that the scan_in[j] buffer drives and ends on tile 0's scan_in[j].
-set first_tile [$block findInst [lindex $tiles 0]]
-set base [expr {$count / $chains}]
-set extra [expr {$count % $chains}]
-set first 0
-set lengths {}
-set total_hop 0.0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set column [lrange $flops $first [expr {$first + $length - 1}]]
-  incr first $length
-
-  set order {}
-  foreach domain {cfg core} {
-    set part [lmap flop $column {
-      expr {[dict exists $cfg_flops [[lindex $flop 0] getName]] == ($domain eq "cfg") ? $flop : [continue]}
-    }]
-    if {![llength $part]} continue
-    set width [expr {([lindex $part end 1] - [lindex $part 0 1]) / double($dbu)}]
-    set lanes [expr {2 * max(1, int($width / 4.0))}]
-    set taken 0
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-      set size [expr {([llength $part] - $taken) / ($lanes - $lane)}]
-      set members [lrange $part $taken [expr {$taken + $size - 1}]]
-      incr taken $size
-      if {$lane % 2 == 0} {
-        lappend order {*}[lsort -integer -index 2 $members]
-      } else {
-        lappend order {*}[lsort -integer -decreasing -index 2 $members]
-      }
-    }
-  }
-
-  set tile_in [$first_tile findITerm "scan_in\[$chain\]"]
-  set net [$tile_in getNet]
-  if {$net eq "NULL"} {
-    error "Top scan: [$first_tile getName] scan_in\[$chain\] is not connected"
-  }
-  $net setDoNotTouch 0
-  $tile_in disconnect
-  set previous [lindex $order 0]
-  foreach flop $order {
-    lassign $flop inst x y
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $net
-    set total_hop [expr {$total_hop + abs($x - [lindex $previous 1]) + abs($y - [lindex $previous 2])}]
-    set previous $flop
-    set qn [$inst findITerm QN]
-    set net [$qn getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_top_${chain}_[$inst getName]"]
-      $qn connect $net
-    }
-  }
-  $tile_in connect $net
-  lappend lengths $length
-}
-
 # Lockup latches
 # A latch open while clk_core is low holds each tile's scan_out for half a
-# cycle, so the next tile or the scan_out buffer, whose clock arrives
+# cycle, so the next tile or the strip's segment, whose clock arrives
 # earlier or later than this tile's, captures the value of the right cycle.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set clock [[$block findBTerm clk_core] getNet]
@@ -167,7 +104,84 @@ foreach name $tiles {
     incr latches
   }
 }
+# Segments
+# Chain j leaves the last tile through its lockup latch, runs through the
+# j-th of eight columns of equal count from west to east, and ends on the
+# scan_out[j] buffer at the west edge. Inside the column it runs up and down
+# lanes 2 to 4 um wide from east to west, over the column's clk_cfg flops
+# first and then its clk_core flops, so that the chain ends on a clk_core
+# flop at the column's west side. A chain that ended on the latch missed
+# scan_out's functional output delay by 185 ps at SS, because the latch
+# passes data only after the falling edge.
+set last_tile [lindex $tiles end]
+set base [expr {$count / $chains}]
+set extra [expr {$count % $chains}]
+set first 0
+set lengths {}
+set total_hop 0.0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set column [lreverse [lrange $flops $first [expr {$first + $length - 1}]]]
+  incr first $length
+
+  set order {}
+  foreach domain {cfg core} {
+    set part [lmap flop $column {
+      expr {[dict exists $cfg_flops [[lindex $flop 0] getName]] == ($domain eq "cfg") ? $flop : [continue]}
+    }]
+    if {![llength $part]} continue
+    set width [expr {abs([lindex $part end 1] - [lindex $part 0 1]) / double($dbu)}]
+    set lanes [expr {2 * max(1, int($width / 4.0))}]
+    set taken 0
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set size [expr {([llength $part] - $taken) / ($lanes - $lane)}]
+      set members [lrange $part $taken [expr {$taken + $size - 1}]]
+      incr taken $size
+      if {$lane % 2 == 0} {
+        lappend order {*}[lsort -integer -index 2 $members]
+      } else {
+        lappend order {*}[lsort -integer -decreasing -index 2 $members]
+      }
+    }
+  }
+
+  set held [$block findNet "scan_lockup_${last_tile}_$chain"]
+  if {$held eq "NULL"} {
+    error "Top scan: no lockup latch after $last_tile on chain $chain"
+  }
+  set loads [lmap iterm [$held getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] != 1} {
+    error "Top scan: the latch after $last_tile on chain $chain drives [llength $loads] pins, not the scan_out buffer alone"
+  }
+  set net $held
+  set previous [lindex $order 0]
+  foreach flop $order {
+    lassign $flop inst x y
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set total_hop [expr {$total_hop + abs($x - [lindex $previous 1]) + abs($y - [lindex $previous 2])}]
+    set previous $flop
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_top_${chain}_[$inst getName]"]
+      $qn connect $net
+    }
+  }
+
+  # The scan_out buffer keeps its dont_touch, lifted only for the move.
+  set load [lindex $loads 0]
+  set buffer [$load getInst]
+  set kept [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  $load disconnect
+  $load connect $net
+  $buffer setDoNotTouch $kept
+  lappend lengths $length
+}
+
 global_connect
 
-puts [format "Top scan: %d flops (%d on clk_cfg) in %d segments of %s ahead of %d tiles, %d lockup latches, %d tie cells removed, %.1f um of hops between flops" \
+puts [format "Top scan: %d flops (%d on clk_cfg) in %d segments of %s after %d tiles, %d lockup latches, %d tie cells removed, %.1f um of hops between flops" \
   $count [dict size $cfg_flops] $chains [lsort -unique $lengths] [llength $tiles] $latches $ties [expr {$total_hop / $dbu}]]

@@ -37,10 +37,12 @@ ORFS_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   top-scan top-cts top-grt top-route top-final
 
 # The layout's own copy of the functional constraints, with scan_en free
-$(TOP_FLOW_SDC): $(TOP_FUNC_SDC)
+# and the additions for repair
+$(TOP_FLOW_SDC): $(TOP_FUNC_SDC) flow/top/repair.sdc
 	mkdir -p $(@D)
 	grep -q 'set_case_analysis 0 \[get_ports scan_en\]' $<
 	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	cat flow/top/repair.sdc >> $@
 
 # IR estimate of the grid
 # It runs in OpenROAD itself, because the sign-off's drop check does, and
