@@ -11,8 +11,10 @@ THREADS ?= 8
 # A layout session running one Tcl script
 PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
-# The flow's Makefile with this layout tool
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+# The flow's Makefile with this layout tool, and its repair on extracted
+# wires for the step after routing
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl)
+ROUTED_REPAIR = tools/routed_repair.tcl
 
 # Bound on the clock tree's skew, in the library's time unit
 # The tree builder spends skew on timing unless this bounds it, and
