@@ -66,3 +66,8 @@ export CTS_ARGS = $(CTS_SKEW_ARGS) -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_ROOT)/flow/common/after_clock_tree.tcl
 export HOLD_SLACK_MARGIN = 8
+
+# Repair margin
+# At 52% the routed tile's slew came out up to 4% over the limit at SS on
+# 13 pins that timing repair had buffered, so repair leaves 15% in hand.
+export SLEW_MARGIN = 15

@@ -133,8 +133,10 @@ set tap_nets [concat [trunk_node clock_trunk_west $first [lindex $middle 1] [lin
 # The strip's registers must see the clock when the tile's own registers
 # do, about 176 ps after its pin at SS, because the port budgets count from
 # the mean arrival in the strip. The strip's trees and gates give about 140,
-# so each strip tap is held back by a few more buffers in line.
-set strip_delay 3
+# so each strip tap is held back by a few more buffers in line. With three,
+# hold at the tiles' stream inputs had only 5 to 8 ps at FF, and setup there
+# 84 ps at SS, so a fourth buffer moves 8 ps of margin from setup to hold.
+set strip_delay 4
 set strip_nets {}
 foreach net $tap_nets iterm $tile_pins x $pin_x index [lsearch -all $pin_x *] {
   $iterm connect $net

@@ -36,13 +36,19 @@ ORFS_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   top-check top-equivalence top-floorplan-check top-check-faults top-ci \
   top-scan top-cts top-grt top-route top-final
 
-# The layout's own copy of the functional constraints, with scan_en free
-# and the additions for repair
-$(TOP_FLOW_SDC): $(TOP_FUNC_SDC) flow/top/repair.sdc
+# The layout's own copies of the functional constraints, with scan_en free
+# and the shift mode's hold on the AXI inputs. Up to routing the copy also
+# makes an allowance for estimated wires at the tiles' stream inputs.
+TOP_ECO_SDC := $(TOP)/flow/eco.sdc
+
+$(TOP_ECO_SDC): $(TOP_FUNC_SDC) flow/top/shift_hold.sdc
 	mkdir -p $(@D)
 	grep -q 'set_case_analysis 0 \[get_ports scan_en\]' $<
 	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
-	cat flow/top/repair.sdc >> $@
+	cat flow/top/shift_hold.sdc >> $@
+
+$(TOP_FLOW_SDC): $(TOP_ECO_SDC) flow/top/estimate_hold.sdc
+	cat $^ > $@
 
 # IR estimate of the grid
 # It runs in OpenROAD itself, because the sign-off's drop check does, and
@@ -154,8 +160,16 @@ top-grt: $(TOP_RESULTS)/5_1_grt.def $(TOP)/reports/congestion.txt
 # Detailed route, filler cells, final database and GDS
 $(eval $(call layout_step,top,5_2_route,$(TOP)/stamps/5_1_grt.sum,,\
   $(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_1_grt.odb))
-$(eval $(call layout_step,top,5_3_fillcell,$(TOP)/stamps/5_2_route.sum,,\
-  $(TOP_RESULTS)/5_3_fillcell.odb,$(TOP_RESULTS)/5_2_route.odb))
+
+# Repair on extracted wires and fillers, in place of the flow's filler step
+$(eval $(call content_stamp,$(TOP)/stamps/5_3_fillcell.sum,$(TOP)/stamps/5_2_route.sum \
+  flow/top/eco.tcl flow/top/route_layers.tcl $(ROUTED_REPAIR) $(TOP_ECO_SDC)))
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)/5_2_route.odb
+	rm -f $@
+	cp $(TOP_ECO_SDC) $(TOP_RESULTS)/5_2_eco.sdc
+	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco > /dev/null
+	test -f $@ || { tail -20 $(TOP_LOGS)/5_3_eco.log; exit 1; }
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)/5_3_fillcell.odb $(TOP)/reports/congestion.txt
 	$(ORFS_top) do-5_route do-5_route.sdc

@@ -1,5 +1,3 @@
-# Additions to the layout's copy of the functional constraints
-
 # AXI inputs against clk_core
 # In shift mode the slave's registers take clk_core through the divider's
 # open gate, about 100 ps after the mean arrival that the inputs count from.
