@@ -164,8 +164,8 @@ Second round
 Changes after the review
 ------------------------
 
-Three changes to the plan were made during the trial netlist, and C4 after
-the first four-state reset runs. Each was read against the failing cases
+Three changes to the plan were made during the trial netlist, C4 after the
+first four-state reset runs and C5 after the first routed top. Each was read against the failing cases
 above and against the requirements, and none reopens a finding.
 
 .. list-table::
@@ -222,3 +222,15 @@ above and against the requirements, and none reopens a finding.
      - four-state reset run (resets low from time zero, and high for 4
        cycles first); bench runs ``+test=core_reset`` and
        ``+test=cfg_reset``
+   * - C5
+     - Each top chain runs through chain ``j`` of tiles 0 to 7 first and ends
+       in the strip's own segment, in place of starting there. With the
+       segment first, ``scan_out`` came from the last tile's lockup latch,
+       which passes data only after the falling edge, so the functional
+       output delay of 470 ps failed by 185 ps at SS (run P3). Now a
+       ``clk_core`` flip-flop at the west side of the segment drives each
+       ``scan_out``, and the latch feeds the segment's first flip-flop.
+     - None. Every chain still crosses from ``clk_cfg`` to ``clk_core``
+       flip-flops once, and a lockup latch still stands where it leaves
+       each tile.
+     - shift simulation of the routed top; top sign-off run

@@ -442,10 +442,12 @@ Test
 Every register is a scan flip-flop and every clock gate takes ``scan_en`` on
 its test pin. Registers have synchronous resets or none, because the kit's
 scan flip-flops have no asynchronous reset. The flow swaps the flip-flops for
-scan flip-flops after the floorplan and will stitch eight chains a tile by
-location after global placement. Each top chain runs through the top's own
-segment and then chain ``j`` of tiles 0 to 7, with a lockup latch where it
-leaves a tile. The kit's scan flip-flops have only an inverting output, so a
+scan flip-flops after the floorplan and stitches eight chains a tile by
+location after global placement. Each top chain runs through chain ``j`` of
+tiles 0 to 7 and then through the top's own segment, with a lockup latch
+where it leaves a tile. The segment ends on a ``clk_core`` flip-flop at its
+west side, so ``scan_out`` leaves a flip-flop and meets the functional output
+delay, which it could not from a latch (review change C5). The kit's scan flip-flops have only an inverting output, so a
 chain inverts at every stage and the shift simulation allows for it.
 
 Verification
