@@ -9,8 +9,10 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/flat.mk
+include scripts/shift.mk
 
-.PHONY: help bench queue-bound ci early-tile early-top signoff-front
+.PHONY: help bench queue-bound ci early-tile early-top signoff-front signoff
 
 help:
 	@echo "make ci            the checks that run on every landing"
@@ -23,6 +25,10 @@ help:
 	@echo "make queue-bound   the output queue derivation (doc/queue_bound.rst)"
 	@echo "make checks        the project's checks of targets that sign-off does not measure"
 	@echo "make power-compare the routed tile's power in every bench run, the virus highest"
+	@echo "make flat-timing   setup and hold of the top with its tiles, flat, each mode and corner"
+	@echo "make clock-insertion  clock arrival from the corner pin and skew across the tiles"
+	@echo "make shift-sim-tile, shift-sim-top  a pattern through every scan chain of the routed netlists"
+	@echo "make signoff       both levels to GDS, the sign-off command on each, and the checks above"
 
 # Output queue sizing, generated into the plan
 doc/queue_bound.rst: scripts/queue_bound.py
@@ -45,3 +51,7 @@ early-top: $(TOP_RESULTS)/3_3_place_gp.def tile-views
 # Everything that runs on every landing
 ci:
 	scripts/ci_steps.sh
+
+# Both levels from the checkout to GDS, with sign-off and the project's checks
+signoff:
+	scripts/signoff_steps.sh
