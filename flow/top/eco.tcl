@@ -1,6 +1,6 @@
 # Repair on the routed top with extracted wires, then fillers
 # The session takes the functional constraints as sign-off reads them, with
-# scan_en free and the shift mode's hold on the AXI inputs, but without the
+# scan_en free and the layout's shift-path constraints, but without the
 # allowance that the steps before routing make for estimated wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1

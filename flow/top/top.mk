@@ -41,11 +41,11 @@ ORFS_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # makes an allowance for estimated wires at the tiles' stream inputs.
 TOP_ECO_SDC := $(TOP)/flow/eco.sdc
 
-$(TOP_ECO_SDC): $(TOP_FUNC_SDC) flow/top/shift_hold.sdc
+$(TOP_ECO_SDC): $(TOP_FUNC_SDC) flow/top/shift_paths.sdc
 	mkdir -p $(@D)
 	grep -q 'set_case_analysis 0 \[get_ports scan_en\]' $<
 	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
-	cat flow/top/shift_hold.sdc >> $@
+	cat flow/top/shift_paths.sdc >> $@
 
 $(TOP_FLOW_SDC): $(TOP_ECO_SDC) flow/top/estimate_hold.sdc
 	cat $^ > $@
