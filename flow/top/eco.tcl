@@ -1,15 +1,19 @@
-# Repair on the routed top with extracted wires, then fillers
-# The session takes the functional constraints as sign-off reads them, with
+# Repair on the routed top with extracted wires, one mode a session
+# The functional session takes the constraints as sign-off reads them, with
 # scan_en free and the layout's shift-path constraints, but without the
-# allowance that the steps before routing make for estimated wires.
+# allowance that the steps before routing make for estimated wires. The
+# shift session takes sign-off's own shift constraints, whose mean clock
+# arrival differs, and lays the fillers at its end.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design 5_2_route.odb 5_2_eco.sdc
+load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] route_layers.tcl]
 
 source $::env(ROUTED_REPAIR_TCL)
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+if {$::env(ECO_FILL)} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

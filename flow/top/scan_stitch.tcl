@@ -82,7 +82,7 @@ foreach name $tiles {
     }
     $net setDoNotTouch 0
     set loads [lmap iterm [$net getITerms] {expr {$iterm eq $tile_out ? [continue] : $iterm}}]
-    set latch [odb::dbInst_create $block $latch_master "scan_lockup_${name}_$chain"]
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_${name}_${chain}_latch"]
     set held [odb::dbNet_create $block "scan_lockup_${name}_$chain"]
     # The scan_out buffers keep their dont_touch, lifted only for the move.
     foreach iterm $loads {

@@ -162,14 +162,20 @@ $(eval $(call layout_step,top,5_2_route,$(TOP)/stamps/5_1_grt.sum,,\
   $(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_1_grt.odb))
 
 # Repair on extracted wires and fillers, in place of the flow's filler step
+# The functional session first, then the shift session, which lays fillers
 $(eval $(call content_stamp,$(TOP)/stamps/5_3_fillcell.sum,$(TOP)/stamps/5_2_route.sum \
-  flow/top/eco.tcl flow/top/route_layers.tcl $(ROUTED_REPAIR) $(TOP_ECO_SDC)))
+  flow/top/eco.tcl flow/top/route_layers.tcl $(ROUTED_REPAIR) $(TOP_ECO_SDC) $(TOP_SHIFT_SDC)))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)/5_2_route.odb
-	rm -f $@
-	cp $(TOP_ECO_SDC) $(TOP_RESULTS)/5_2_eco.sdc
-	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco > /dev/null
-	test -f $@ || { tail -20 $(TOP_LOGS)/5_3_eco.log; exit 1; }
+	rm -f $(TOP_RESULTS)/5_2_eco_func.odb $@
+	cp $(TOP_ECO_SDC) $(TOP_RESULTS)/5_2_eco_func.sdc
+	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_eco_shift.sdc
+	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_func \
+	  ECO_INPUT=5_2_route.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_eco_func.odb ECO_FILL=0 > /dev/null
+	test -f $(TOP_RESULTS)/5_2_eco_func.odb || { tail -20 $(TOP_LOGS)/5_3_eco_func.log; exit 1; }
+	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_shift \
+	  ECO_INPUT=5_2_eco_func.odb ECO_SDC=5_2_eco_shift.sdc ECO_OUTPUT=5_3_fillcell.odb ECO_FILL=1 > /dev/null
+	test -f $@ || { tail -20 $(TOP_LOGS)/5_3_eco_shift.log; exit 1; }
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)/5_3_fillcell.odb $(TOP)/reports/congestion.txt
 	$(ORFS_top) do-5_route do-5_route.sdc
