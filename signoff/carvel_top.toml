@@ -24,9 +24,24 @@ lib = { slow = "build/tile/views/carvel_tile_slow.lib", typical = "build/tile/vi
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained after placement"
+reason = "scan flops are swapped in and chained after placement, and each tile after the first takes its scan inputs from the lockup latches of the one before"
+
+# Asynchronous resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock_reset.u_core_sync.stage"]
+modes = ["func"]
+reason = "rst_core_n is asynchronous and enters only the clk_core reset synchronizer (plan, Resets and the divider)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clock_reset.u_cfg_core_sync.stage", "u_clock_reset.u_cfg_sync.stage"]
+modes = ["func"]
+reason = "rst_cfg_n is asynchronous and enters only its clk_cfg synchronizer and the clk_core copy that the divider reads (plan, Resets and the divider)"
 
 # Structure that the design has on purpose
 [[allow]]

@@ -82,8 +82,10 @@ proc add_region {block name box insts} {
 # take the bottom third of the rows at the west end, over the width that
 # holds them. Both are filled to the density below. The rows between stay
 # free for the port buffers. The regions hold during global placement only,
-# so clock tree and repair buffers may go anywhere in the strip.
-set density 0.6
+# so clock tree and repair buffers may go anywhere in the strip. At 0.6 the
+# port regions overflowed global routing once hold and repair buffers came
+# in (run P6).
+set density 0.5
 set half_channel [expr {[dict get $plan channel] / 2.0}]
 set last [expr {$outline::tiles - 1}]
 set port_area 0.0

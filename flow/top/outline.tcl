@@ -7,7 +7,10 @@ namespace eval outline {
   variable edge 3.5
   variable south 1.08
   variable core_edge 1.08
-  variable strip_rows 40
+  # The strip was 40 rows until the routed top of run P6, whose port
+  # regions overflowed global routing on the horizontal layers and sent the
+  # event nets round, 65 ps short into the counters' clock gates.
+  variable strip_rows 48
   variable strip_gap 1.08
   variable north_gap 0.54
   variable north_rows 6
