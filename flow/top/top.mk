@@ -188,7 +188,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)/5_ro
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS)
 	$(ORFS_top) do-gds
 
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_RESULTS)/6_final.gds $(TOP)/top_routed.png
 
 # DEF beside each saved stage
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
@@ -210,7 +210,16 @@ $(TOP)/top_place.png: $(TOP_RESULTS)/3_place.def flow/common/picture.tcl
 	  openroad -no_init -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1 \
 	  || { tail -5 $(TOP)/picture.log; exit 1; }
 
-top-picture: $(TOP)/top_place.png
+# Routed top, drawn from the final DEF and cut to 32 colors
+$(TOP)/top_routed.png: $(TOP_RESULTS)/6_final.gds flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(TOP_TILE_LEF)" \
+	  PICTURE_LIBS="$(KIT_SLOW_LIBS) $(TOP_TILE_SLOW_LIB)" PICTURE_VIEW=routed PICTURE_WIDTH=900 \
+	  PICTURE_LAYERS=M2-M7 PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE=$(TOP)/top_routed_full.png \
+	  openroad -no_init -exit flow/common/picture.tcl > $(TOP)/picture_routed.log 2>&1 \
+	  || { tail -5 $(TOP)/picture_routed.log; exit 1; }
+	convert $(TOP)/top_routed_full.png -colors 32 $@
+
+top-picture: $(TOP)/top_place.png $(TOP)/top_routed.png
 
 # CI: constraints of each mode, supplies and tiles after global placement,
 # equivalence of that netlist, and the placed top against its floorplan
