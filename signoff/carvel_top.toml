@@ -23,8 +23,8 @@ gds = "build/tile/orfs/results/asap7/tile/base/6_final.gds"
 lib = { slow = "build/tile/views/carvel_tile_slow.lib", typical = "build/tile/views/carvel_tile_typical.lib", fast = "build/tile/views/carvel_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement, and each tile after the first takes its scan inputs from the lockup latches of the one before"
 

@@ -145,10 +145,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
+  # A synchronizer's first stage must feed its second stage alone, so no
+  # chain ends on one, where it would drive scan_out as well.
+  set end [expr {[llength $order] - 1}]
+  while {$end > 0 && [string match *_sync.stage* [[lindex $order $end 0] getName]]} {
+    incr end -1
+  }
+  set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] \
+    [list [lindex $order $end]]]
+
   set held [$block findNet "scan_lockup_${last_tile}_$chain"]
   if {$held eq "NULL"} {
     error "Top scan: no lockup latch after $last_tile on chain $chain"
   }
+
+  # The latch after the last tile stands beside the segment's first
+  # flip-flop. The long way from the tile is then timed to the edge that
+  # closes the latch, not to the one that opens it: with the latch under
+  # the tile, the hop to the west columns missed functional setup at the
+  # next flip-flop's scan input by 4 ps at SS (run P7).
+  set latch [$block findInst "scan_lockup_${last_tile}_${chain}_latch"]
+  lassign [lindex $order 0] first_inst first_x first_y
+  set first_box [$first_inst getBBox]
+  $latch setLocation [$first_box xMin] [$first_box yMin]
   set loads [lmap iterm [$held getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
   if {[llength $loads] != 1} {
     error "Top scan: the latch after $last_tile on chain $chain drives [llength $loads] pins, not the scan_out buffer alone"
