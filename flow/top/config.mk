@@ -64,10 +64,11 @@ export HOLD_SLACK_MARGIN = 8
 
 # Repair margins
 # Slew at the tiles' scan_en pins came out 7% over their limit after
-# routing (run P3), and one counter's gate enable 7 ps short, so repair
-# leaves that much in hand.
+# routing (run P3), so repair leaves 15% in hand. The layout's timing reads
+# the tiles' event paths into the counters' clock gates 20 to 25 ps better
+# than sign-off does (runs P6 to P8), so setup repair aims 30 ps above 0.
 export SLEW_MARGIN = 15
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
