@@ -269,18 +269,20 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile is sized so that the routed tile ends at 52% utilization. We start
-from the synthesized area, swap in the scan flip-flops, add 15% for the clock
-tree, repair and hold buffers (the kit grows 8 to 24% from the scan netlist to
-routing), and divide by 0.52 at a width to height of about 1:2.
+from the synthesized area, swap in the scan flip-flops, add the growth that
+the clock tree, repair and hold buffers bring, and divide by 0.52 at a width
+to height of about 1:2. The kit grows 8 to 24% from the scan netlist to
+routing on blocks that miss timing. This tile met timing with little repair
+and grew 6.4% (run T4), so the outline adds that.
 
-.. list-table:: Tile outline (run T1, ``FIFO_DEPTH`` 3)
+.. list-table:: Tile outline (``FIFO_DEPTH`` 3)
    :header-rows: 1
    :widths: 50 25 25
 
    * - step
      - figure
      - plan estimate
-   * - synthesized cells, flip-flops
+   * - synthesized cells, flip-flops (run T1)
      - 29,633, 7,037
      - 26,000, 5,300
    * - synthesized area
@@ -289,23 +291,24 @@ routing), and divide by 0.52 at a width to height of about 1:2.
    * - with scan flip-flops
      - 5,007 um2
      -
-   * - with 15% growth
-     - 5,758 um2
+   * - with 6.4% growth
+     - 5,327 um2
      - about 4,500 um2
    * - core at 52%
-     - 74.4 by 149.0 um
+     - 71.6 by 143.1 um
      - 66 by 131 um
    * - die
-     - 75.5 by 151.2 um
+     - 72.7 by 145.3 um
      -
+   * - routed utilization (run T7)
+     - 52.1%
+     - 52%
 
 The tile has about a third more flip-flops than the plan's estimate, most of
 them in the assembler's two registered output words (1,024), the output queue
 (2,115 with the head) and the per-lane counts that travel with stage 3. The
-placed tile (run T2) is at 46.0%, which left 13% for the tree, hold
-buffers and routing repair. The routed tile (run T4) grew only 5% from the
-scan netlist and ends at 48.0%, so the outline is about 8% larger than it
-needs to be. It is corrected before RTL freeze.
+first outline assumed 15% of growth and routed at 48.0% (run T4). The outline
+above routed at 52.1% and met timing with 90 ps to spare at SS (run T7).
 
 Inside the tile the units lie in horizontal bands in pipeline order from south
 to north: input register and locator, mask generator, prefix count, byte
