@@ -12,7 +12,7 @@ include scripts/power.mk
 include scripts/flat.mk
 include scripts/shift.mk
 
-.PHONY: help bench queue-bound ci early-tile early-top signoff-front signoff
+.PHONY: help bench queue-bound ci early-tile early-top signoff-front signoff handoff
 
 help:
 	@echo "make ci            the checks that run on every landing"
@@ -29,6 +29,7 @@ help:
 	@echo "make clock-insertion  clock arrival from the corner pin and skew across the tiles"
 	@echo "make shift-sim-tile, shift-sim-top  a pattern through every scan chain of the routed netlists"
 	@echo "make signoff       both levels to GDS, the sign-off command on each, and the checks above"
+	@echo "make handoff       the views for chip integration, in build/handoff"
 
 # Output queue sizing, generated into the plan
 doc/queue_bound.rst: scripts/queue_bound.py
@@ -55,3 +56,19 @@ ci:
 # Both levels from the checkout to GDS, with sign-off and the project's checks
 signoff:
 	scripts/signoff_steps.sh
+
+# Views for chip integration: the tile's abstract, models and GDS, and the
+# top's GDS, netlist, parasitics and constraints of both modes. The one set
+# of extraction rules of the kit serves every corner, so one SPEF does too.
+HANDOFF := $(BUILD_DIR)/handoff
+
+handoff: $(TOP_RESULTS)/6_final.gds tile-views
+	mkdir -p $(HANDOFF)
+	cp $(TILE)/views/carvel_tile.lef $(TILE)/views/carvel_tile_*.lib $(HANDOFF)/
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/carvel_tile.gds
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/carvel_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/carvel_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/carvel_top.spef
+	cp constraints/carvel_top/func.sdc $(HANDOFF)/carvel_top_func.sdc
+	cp constraints/carvel_top/shift.sdc $(HANDOFF)/carvel_top_shift.sdc
+	ls $(HANDOFF)

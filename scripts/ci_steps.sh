@@ -29,9 +29,9 @@ signoff_step() {
   signoff run "$@" || return 1
 }
 
-# Sources, bench and mutants at both levels
-step tile-front signoff_step signoff/carvel_tile.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_tile_front
-step top-front signoff_step signoff/carvel_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_front
+# Sources, bench, coverage and mutants at both levels
+step tile-front signoff_step signoff/carvel_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_tile_front
+step top-front signoff_step signoff/carvel_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_front
 
 # Tile through global placement, equivalence and the floorplan check
 step tile-flow make tile-ci
