@@ -9,8 +9,8 @@ and budgets in the plan (Carvel-SRE plan).
 Placement and pins
 ------------------
 
-The block is one row of eight tiles over a strip of top logic, 646.1 by
-167.4 um in the current floorplan. Stream inputs are on the south edge, in
+The block is one row of eight tiles over a strip of top logic, 624.2 by
+163.6 um. Stream inputs are on the south edge, in
 line with the tile of their port and in lane order from lane 0 at the west.
 Stream outputs are on the north edge in the same order. ``clk_core`` is at the
 south-west corner, and the AXI4-Lite port, the resets, ``cfg_phase`` and the
@@ -65,8 +65,9 @@ drop budget at the power virus is 2.4% of 0.7 V, shared 0.8% to each tile and
 Scan
 ----
 
-Eight chains run from ``scan_in[j]`` through the top's own segment and then
-through chain ``j`` of tiles 0 to 7 to ``scan_out[j]``. In test,
+Eight chains run from ``scan_in[j]`` through chain ``j`` of tiles 0 to 7
+and then through the top's own segment to ``scan_out[j]``, 7,445 or 7,454
+flip-flops each. A lockup latch stands where a chain leaves a tile. In test,
 ``scan_mode`` is 1, which clocks every register from ``clk_core``, and
 ``scan_en`` selects shift. Scan shift is timed at 100 MHz. The kit's scan
 flip-flops invert, so a pattern comes out inverted once for each flip-flop it
@@ -75,6 +76,9 @@ passes.
 Views
 -----
 
-The Makefile builds the hand-off views of both levels. At this stage these are
-the tile's abstract and its timing models from the placed tile. The top GDS,
-the routed netlist, SPEF and the SDC follow with routing.
+``make handoff`` collects the views in ``build/handoff``: the tile's abstract
+(LEF), its timing models at the slow, typical and fast corners (each written
+in a session of its own, from constraints without a driving cell on the
+clock) and its GDS, and the top's GDS, routed netlist, parasitics (SPEF) and
+the constraints of both modes. The kit has one set of extraction rules, so
+one SPEF serves every corner.

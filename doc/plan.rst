@@ -319,7 +319,7 @@ slack, against a placement without them.
 Die
 ~~~
 
-.. list-table:: Top floorplan (runs P1, P2)
+.. list-table:: Top floorplan (run P9)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -327,31 +327,36 @@ Die
      - figure
      - limit or plan
    * - die
-     - 646.1 by 167.4 um
+     - 624.2 by 163.6 um
      - about 570 by 145 um in the plan
    * - channels between tiles
-     - 5.0 um
+     - 5.1 um
      - at most 10 um
    * - west and east margins
      - 3.6 um
      -
-   * - strip (40 rows)
-     - 10.8 um
+   * - strip (48 rows)
+     - 13.0 um
      - about 10 um
    * - band above the tiles (6 rows)
      - 1.6 um
      -
-   * - strip row utilization after placement (run P2)
-     - 38.6%
-     - about 50%
 
-The die follows the measured tile, so it is 13% wider and 15% taller than the
+The die follows the measured tile, so it is 10% wider and 13% taller than the
 plan's estimate. The band above the tiles holds the buffers of the stream
 outputs, which every port needs in front of its pin. Each port's counters and
-configuration are placed in a region of the strip below its tile. The AXI
-slave, the divider and the reset synchronizers take the west end of the strip,
-beside ``clk_core`` at the south-west corner and the AXI pins on the west
-edge.
+configuration are placed in a region of the strip below its tile, filled to
+half its area during global placement. The AXI slave, the divider and the
+reset synchronizers take the west end of the strip, beside ``clk_core`` at the
+south-west corner and the AXI pins on the west edge.
+
+The strip had 40 rows and its port regions were filled to 60% until run P6.
+Hold and repair buffers then crowded the regions, global routing overflowed
+on the horizontal layers (M2, M4 and M6) by some 6,800 tracks, and the event
+nets from the tiles into the counters went round the crowded spots, 65 ps
+short at SS. With 48 rows and regions at 50%, global routing leaves about 150
+edges over their adjusted capacity, all with free tracks, and the paths meet
+timing (runs P7 to P9).
 
 Port budgets
 ------------
@@ -397,23 +402,79 @@ every ``clk_cfg`` edge is a ``clk_core`` edge.
      - the top's shift budget; ``scan_in`` has 5,500, because the previous
        tile's lockup latch passes data after the falling edge at 5,000
 
+Timing closure
+--------------
+
+Both levels are placed, clocked and repaired by OpenROAD-flow-scripts with
+our hooks, at SS for setup and at SS and FF for hold. From the clock tree on,
+the layout times its own copy of the functional constraints. In that copy
+``scan_en`` is free, so that hold repair sees the shift paths, but its setup
+is cut, because the enable is static in functional operation and sign-off
+times shift at 10 ns. At the top the copy also holds the AXI inputs to the
+hold requirement of the shift mode, in which the slave's registers take
+``clk_core`` late through the divider's open gate.
+
+Before routing, the estimates read hold at the tiles' stream inputs about
+25 ps worse than extraction does, because they put the trunk later at the
+tiles' pins than at the strip's registers and the tiles' hold arcs higher.
+Repair then added some 9,000 buffers there that sign-off does not need (run
+P3), so up to routing the top's copy counts the stream inputs 25 ps later for
+hold. After routing, the top is repaired on extracted wires from the real
+constraints, first in a functional session and then in a shift session,
+whose mean clock arrival differs. Both sessions route the nets that they
+change and take back a round that makes timing worse. Setup repair aims
+30 ps above zero at the top, because the layout's timing read the tiles'
+event paths into the counters' clock gates 20 to 25 ps better than sign-off
+did.
+
+Sign-off times the top with the tiles as their Liberty models. ``make
+flat-timing`` times the flat layout in both modes at every corner and splits
+the paths into those inside a tile, between the top and a tile, and in the
+top alone (results in the runs records).
+
 Clock
 -----
 
 The ``clk_core`` pin is at the south-west corner. A trunk runs east along the
 strip to each tile's clock pin at the middle of its south edge and to the
-strip's registers, balanced at the taps. The east tile's clock pin is about
-600 um from the corner with the measured die. Insertion from the corner pin
-must be at most 595 ps for ``clk_core`` and 714 ps for ``clk_cfg``, and the
-skew across all tiles at most 100 ps. We budgeted about 150 ps for a tile's
-own tree. The routed tile's tree, of SLVT buffers with its wires on M5, takes
-176.5 ps at SS from the tile's pin with 23.2 ps of skew (run T4), which leaves
-about 418 ps for the trunk. The trunk of run P3 is a tree of SLVT buffers on a rule of
-double width and spacing, with repeaters at most 80 um apart. It reaches the
-tiles' pins at 321 to 338 ps at SS, with 15.9 ps of skew among them, so the
-tiles' registers see at most 514 ps and the strip's counters 484 to 532 ps. These figures are measured on
-the flat layout by a script of the project at every corner, which comes with
-the clock tree in the first full pass.
+strip's registers, balanced at the taps. The trunk is a tree of SLVT buffers
+on a rule of double width and spacing, with repeaters at most 80 um apart.
+Each strip tap is held back by four buffers, so that the strip's registers
+see the clock when the tiles' registers do, and the divider's gate has a
+branch of its own from the root. Insertion from the corner pin must be at
+most 595 ps for ``clk_core`` and 714 ps for ``clk_cfg``, and the skew across
+all tiles at most 100 ps. We budgeted about 150 ps for a tile's own tree; the
+routed tile takes 185 ps at SS from its pin (run T7).
+
+``make clock-insertion`` measures these on the flat layout, the top's netlist
+with the eight tiles' netlists and every level's extracted parasitics, one
+corner a session. Times are late arrivals from the corner pin with the SDC's
+5% late derate.
+
+.. list-table:: Clock insertion and skew on the flat layout (run P9)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - ``clk_core`` latest (595)
+     - ``clk_cfg`` latest (714)
+     - skew over all tiles (100)
+     - spread at tile pins
+   * - SS
+     - 540.4 ps
+     - 541.0 ps
+     - 44.2 ps
+     - 12.0 ps
+   * - TT
+     - 419.3 ps
+     - 409.7 ps
+     - 38.9 ps
+     - 10.6 ps
+   * - FF
+     - 356.4 ps
+     - 336.0 ps
+     - 35.9 ps
+     - 10.0 ps
 
 Power grid and IR drop
 ----------------------
@@ -436,8 +497,8 @@ The top grid was sized by an estimate before the floorplan was settled (run
 P0, recorded in runs/): at 2.7 W/mm2 of virus power spread over the die it
 drops 0.40% when fed at the bump pins and 0.62% when fed at the 16 um pads,
 against the top's 1.6%. These figures are estimates, since the power is spread
-evenly and not taken from a simulation. The routed tile drops 0.377% (2.64 mV)
-at the power of the virus run, 25.3 mW a tile, against its 0.8% (run T4).
+evenly and not taken from a simulation. The routed tile drops 0.405% (2.83 mV)
+at the power of the virus run, 25.3 mW a tile, against its 0.8% (run T7).
 
 Test
 ----
@@ -450,8 +511,13 @@ location after global placement. Each top chain runs through chain ``j`` of
 tiles 0 to 7 and then through the top's own segment, with a lockup latch
 where it leaves a tile. The segment ends on a ``clk_core`` flip-flop at its
 west side, so ``scan_out`` leaves a flip-flop and meets the functional output
-delay, which it could not from a latch (review change C5). The kit's scan flip-flops have only an inverting output, so a
-chain inverts at every stage and the shift simulation allows for it.
+delay, which it could not from a latch (review change C5). The kit's scan
+flip-flops have only an inverting output, so a chain inverts at every stage
+and the shift simulation allows for it. ``make shift-sim-tile`` and ``make
+shift-sim-top`` shift a random pattern through every chain of the routed
+netlists and find each chain's length. The tile's chains hold 879 or 880
+flip-flops, the top's 7,445 or 7,454, and the lengths add up to the 59,605
+scan flip-flops of the block.
 
 Verification
 ------------
@@ -490,7 +556,8 @@ shown to draw the most on the same routed netlist.
      - stray and missing ends, a missing end after a valid gap, over-long
        padding, runts
    * - ``+test=overflow``
-     - non-MACsec frames of 65 to 70 bytes at line rate
+     - non-MACsec frames of 65 to 70 bytes at line rate, then whole frames
+       lost to the full queue after a missing end
    * - ``+test=policy``
      - pass and drop, a disabled port, another EtherType, a configuration
        write in mid-frame
@@ -502,6 +569,16 @@ shown to draw the most on the same routed netlist.
        together, split reads, clears with traffic
    * - ``+test=random`` (two seeds)
      - random mixes of all of the above
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit eec8b15, the last change to ``rtl/`` and
+``model/``. The first full pass of both levels through layout and sign-off
+called for no further RTL change: every miss it found was mended in the
+floorplan, the scan stitching, the constraints of the layout or the repair
+steps. A change to the RTL from here on goes through the review table with
+its reason, and both levels are signed off again.
 
 .. include:: queue_bound.rst
 
