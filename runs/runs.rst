@@ -110,6 +110,87 @@ Commits name the RTL and scripts that the run used.
      -
      -
      - virus 25.93 mW, next 12.21 mW
+   * - T6
+     - tile
+     - 11dd810
+     - sign-off: SIGNOFF FAIL (slew on 13 pins)
+     - +71.3 (sign-off, extracted)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 5,308 um2, 52.3%
+   * - T7
+     - tile
+     - 60d921f
+     - sign-off: SIGNOFF PASS
+     - +90.4 (sign-off, extracted)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 33,895 cells, 5,297 um2, 52.1%
+   * - P4
+     - top
+     - 9fae7aa, 60d921f
+     - detailed route; then GDS with repair after routing
+     - -2,328 (extracted, from ``scan_en``)
+     -
+     -
+     - 8,246 edges over adjusted capacity
+     -
+     - about 10,200 hold buffers in the first layout
+   * - P5
+     - top
+     - 0cb325f
+     - GDS, sign-off timing only
+     - met
+     - 0
+     - -3.3 (shift, FF, 126 failing)
+     - 6,105 edges over adjusted capacity
+     - 0 (router)
+     - 57 nets without parasitics
+   * - P6
+     - top
+     - 0fb2893
+     - GDS, whole sign-off stopped in DRC
+     - -64.8 (sign-off)
+     - -577
+     - met
+     - 6,105 edges over adjusted capacity
+     - none in 73 of 215 windows
+     - structure, crossings, equivalence failed
+   * - P7
+     - top
+     - 2b1cf94
+     - GDS, sign-off without DRC
+     - -3.6 (sign-off)
+     - -4.9
+     - met
+     - 286 edges over adjusted capacity
+     -
+     - 624.2 x 163.6 um die, strip of 48 rows
+   * - P8
+     - top
+     - b2423b2
+     - GDS, sign-off without DRC
+     - -21.5 (sign-off)
+     - -116.6
+     - met
+     - 127 edges over adjusted capacity
+     -
+     - flat timing -18.7 at SS
+   * - P9
+     - top
+     - 317ae42
+     - GDS and whole sign-off
+     - met (sign-off)
+     - 0
+     - +10.0 (FF)
+     - 153 edges over adjusted capacity
+     - see ``top_signoff.rst``
+     - 37,506 cells with 8 tiles
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
-``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5).
+``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
+``tile_outline.rst`` (T6, T7), ``top_closure.rst`` (P4 to P9), ``top_signoff.rst`` (P9).
