@@ -17,11 +17,14 @@ root=$(dirname "$here")
 # Reference and netlist without the ports that scan adds or rewires
 # A hardened block's pin is named MODULE:PIN. Its connection is emptied on
 # both sides, because the stitched chains drive the blocks' scan inputs
-# from scan flops and lockup latches that the RTL does not have.
+# from scan flops and lockup latches that the RTL does not have. In the
+# netlist alone, each lockup latch becomes a buffer (LATCH=BUFFER), since it
+# has no partner in the RTL and scan is held off.
 remove=()
 block_pins=()
 for port in $ports; do
   case $port in
+    *=*) ;;
     *:*) block_pins+=("$port") ;;
     *) remove+=(--remove-port "$port") ;;
   esac
