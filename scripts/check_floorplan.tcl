@@ -103,9 +103,9 @@ proc verdict {name ok detail} {
 }
 
 # Utilization
-# The core was sized for TILE_UTILIZATION after routing, and the kit grows
-# 8 to 24% from placement to routing, so a placed tile lies between the
-# target divided by 1.24 and by 1.08.
+# The core was sized for TILE_UTILIZATION after routing, with TILE_GROWTH
+# from the scan netlist to routing, so a placed tile lies within 5% of the
+# target divided by 1 plus that growth.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
@@ -115,8 +115,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 set target [dict get $settings TILE_UTILIZATION]
-set low [expr {$target / 1.24}]
-set high [expr {$target / 1.08}]
+set placed [expr {$target / (1.0 + [dict get $settings TILE_GROWTH])}]
+set low [expr {0.95 * $placed}]
+set high [expr {1.05 * $placed}]
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f%% in %.1f%% to %.1f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 

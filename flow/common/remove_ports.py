@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copy a flat Verilog netlist with some output ports turned into plain wires,
-and with some pins of hardened blocks (MODULE:PIN) left unconnected."""
+with some pins of hardened blocks (MODULE:PIN) left unconnected, and with
+the instances of a latch cell bypassed by a buffer (LATCH=BUFFER)."""
 import re
 import sys
 
@@ -23,9 +24,25 @@ def unhook(text, module, pin):
     return "".join(parts), count
 
 
+def bypass(text, latch, buffer):
+    """Replace every instance of a latch cell by a buffer from D to Q."""
+    def replace(match):
+        pins = dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3)))
+        if "D" not in pins or "Q" not in pins:
+            sys.exit(f"{match.group(2)}: a {latch} without D and Q")
+        return f"{match.group(1)}{buffer} {match.group(2)} (.A({pins['D'].strip()}), .Y({pins['Q'].strip()}));"
+    return re.subn(rf"^(\s*){re.escape(latch)}\s+(\S+)\s*\((.*?)\);", replace, text, flags=re.M | re.S)
+
+
 def main():
     source, target, *ports = sys.argv[1:]
     text = open(source).read()
+    for swap in [port for port in ports if "=" in port]:
+        latch, buffer = swap.split("=")
+        text, count = bypass(text, latch, buffer)
+        if count == 0:
+            sys.exit(f"{source}: no {latch} instance")
+    ports = [port for port in ports if "=" not in port]
     pins = [port for port in ports if ":" in port]
     ports = [port for port in ports if ":" not in port]
     for pin in pins:

@@ -237,7 +237,7 @@ $(TOP)/ci/func_checks.log $(TOP)/ci/shift_checks.log: $(TOP)/ci/%_checks.log: \
 top-check: $(TOP)/ci/func_checks.log $(TOP)/ci/shift_checks.log
 
 top-equivalence: $(TOP)/ci/func_checks.log
-	$(call equivalence,carvel_top,$(TOP_RTL),$(TOP)/ci/3_3_place_gp.v,$(TOP)/ci/equivalence,$(TOP)/synth/stages,scan_out carvel_tile:scan_in,$(TOP_TILE_SLOW_LIB))
+	$(call equivalence,carvel_top,$(TOP_RTL),$(TOP)/ci/3_3_place_gp.v,$(TOP)/ci/equivalence,$(TOP)/synth/stages,scan_out carvel_tile:scan_in DLLx1_ASAP7_75t_R=BUFx2_ASAP7_75t_R,$(TOP_TILE_SLOW_LIB))
 
 top-floorplan-check: $(TOP_RESULTS)/3_place.odb
 	mkdir -p $(TOP)/ci
