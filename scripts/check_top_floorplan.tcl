@@ -392,17 +392,24 @@ verdict "routing layers" [expr {$top eq $top_layer && $bottom in {M1 M2} && $hig
 
 # Scan flops
 # Hardened tiles hold their own scan flops, so only the top's cells count.
-# A latch whose input comes straight from a tile's scan_out is the chain's
-# lockup latch.
+# A latch whose input comes from a tile's scan_out, straight or through the
+# buffers that repair put on a long wire, is the chain's lockup latch.
 proc from_tile_scan_out {inst} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_out* [[$iterm getMTerm] getName]]} {
-            return 1
+    for {set hops 0} {$net ne "NULL" && $hops < 20} {incr hops} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_out* [[$iterm getMTerm] getName]]} {
+                return 1
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
     return 0
 }
@@ -427,8 +434,10 @@ verdict "scan flops" [expr {[llength $plain] == 0 && $scan > 0}] \
 # Strip utilization
 # The clock tree and hold buffers add 8 to 24% after placement, so above
 # PLACE_DENSITY over 1.08 the rows would end fuller than the density that
-# placement was given. Below 70% of the planned figure the strip holds rows
-# that its logic doesn't need.
+# placement was given. Below 60% of the planned figure the strip holds rows
+# that its logic doesn't need. The strip's 48 rows leave it near 34% after
+# placement, because the hold and repair buffers that come later crowded 40
+# rows until global routing overflowed (run P6).
 set strip_area [expr {($plan_x1 - $plan_x0) * ($plan_y1 - $plan_y0)}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -440,7 +449,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$cell_area / $strip_area}]
-set low [expr {0.7 * $strip_target}]
+set low [expr {0.6 * $strip_target}]
 set high [expr {[dict get $settings PLACE_DENSITY] / 1.08}]
 verdict "strip utilization" [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f%% in %.1f%% to %.1f%% (%.1f of %.1f um2)" [expr {100 * $utilization}] \
