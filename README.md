@@ -10,42 +10,47 @@ per-port configuration and the per-port counters. The target is ASAP7 at
 1.06 GHz (943 ps) at the slow corner, signed off for timing and for static IR
 drop under a power virus.
 
-![Top after placement: eight tiles over the strip](runs/top_place.png)
+![The routed top: eight tiles over the strip](runs/top_routed.png)
 
-**Status: not signed off.** The strip tile is routed and signed off: the
-sign-off command gives SIGNOFF PASS on it (run T4). The top is routed to GDS
-with the eight tiles, its clock trunk and its scan chains (run P3), but its
-timing is not closed and it has not been through a sign-off run, so the block
-as a whole is not signed off. Open items stand in `signoff/pending`. The block
-is about 35% larger than planned in instances, because the tile has a third
-more flip-flops than estimated and every stream pin of the top has a buffer.
+**Status: signed off.** Both levels pass the sign-off command: the strip
+tile gives SIGNOFF PASS (run T7) and the top with its eight tiles gives
+SIGNOFF PASS (run P9), in functional and scan shift modes at every corner.
+The project's own checks of what the command does not measure pass on the
+same layouts, except the instance count: the block has about 40% more
+instances than the plan's estimate, because the tile has a third more
+flip-flops than estimated and the top buffers every stream pin and holds
+the stream inputs with hold buffers. The RTL is frozen at commit eec8b15.
+Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst` at the commits named there.
+Flat figures come from the project's scripts on the signed-off layouts.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +52.4 ps routed and extracted; top -8.9 ps functional and -255.1 ps on `scan_out`, routed | T4, P3 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps; top -30.7 ps on 1,408 endpoints | T4, P3 |
-| scan shift at 100 MHz | slack >= 0 | tile +4,314 ps setup, +6.0 ps hold | T4 |
-| stream input and output delay | 425 ps, 470 ps at the top | tile budgets 470 ps and 530 ps met; top constrained, placed | T4, P2 |
-| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | constrained; met at placement | P2 |
-| `clk_core` insertion from the corner pin | <= 595 ps | at most 514 ps to tile registers, 532 ps to strip counters, at SS (the project's flat measuring script is not written yet) | P3 |
-| skew across all tiles | <= 100 ps | 15.9 ps across the tile pins, plus 23.2 ps within a tile | P3, T4 |
-| tile utilization | 52% routed | 48.0% | T4 |
-| channels between tiles | <= 10 um | 5.0 um | P2 |
-| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile routed on M2-M6; top on M1-M7, none on M7 over the tiles | T4, P3 |
-| SLVT share | <= 28% at each level | tile 6.8%, top 5.5% | T4, P2 |
-| static IR drop, virus power | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.377%; top estimate 0.40% at the bumps, 0.62% at 16 um pads | T4, P0 |
-| virus power draws the most | more than any bench run, same routed netlist | tile: virus 25.9 mW, next run 12.2 mW, sustained 400G mix 11.6 mW; top not compared yet | T5 |
-| instances (taps aside) | tile 26,000, top 11,000, about 219,000 placed | tile 33,929, top 24,471 with 8,408 port buffers, 295,903 in all | T4, P2 |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +90.4 ps; top met (0 ps where a lockup latch borrows); flat +0.0 ps | T7, P9 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +8.5 ps; top +10.0 ps; flat +8.5 ps | T7, P9 |
+| scan shift at 100 MHz | slack >= 0 | tile +4,294 ps setup; top +872.8 ps setup, +10.0 ps hold | T7, P9 |
+| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 470 ps and 530 ps) | T7, P9 |
+| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | P9 |
+| `clk_core` insertion from the corner pin | <= 595 ps | 540.4 ps at SS, flat | P9 |
+| `clk_cfg` insertion from the corner pin | <= 714 ps | 541.0 ps at SS, flat | P9 |
+| skew across all tiles | <= 100 ps | 44.2 ps at SS, flat | P9 |
+| tile utilization | 52% routed | 52.1% | T7 |
+| channels between tiles | <= 10 um | 5.1 um | P9 |
+| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T7, P9 |
+| SLVT share | <= 28% at each level | tile 6.7%, top 3.7% | T7, P9 |
+| static IR drop, virus power | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.405%, top 0.595%; 1.25% at 1.25 times | T7, P9 |
+| virus power draws the most | more than any bench run, same routed netlist | tile: virus 25.9 mW, next run 12.2 mW, sustained 400G mix 11.6 mW; top's own logic not compared yet | T5 |
+| instances (taps aside) | tile 26,000, top 11,000, about 219,000 placed | tile 33,895, top 36,970 with 8,494 port buffers, 308,130 in all | T7, P9 |
+| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops | T7, P9 |
 | input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | |
-| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run; non-MACsec frames of 65 to 70 bytes overflow at any depth | T4 |
+| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run; non-MACsec frames of 65 to 70 bytes overflow at any depth | P9 |
 | `FIFO_DEPTH` | 2 to 5, planned 3 | 3 | T1 |
 
-The figures of T4 come from commit b437815, those of P2 from 25dadf8 and those
-of P3 from 98c8786 (see `runs/runs.rst`).
+The figures of T7 come from commit 60d921f and those of P9 from 317ae42 (see
+`runs/runs.rst`). Virus power is 25.3 mW a tile and 216.8 mW for the block.
 
 ## Layout of the repository
 
@@ -64,18 +69,21 @@ of P3 from 98c8786 (see `runs/runs.rst`).
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off
-command on the sources, the bench and the mutants at both levels, takes the
-tile through global placement with its equivalence and floorplan checks, runs
-the early sign-off on both levels, and checks that the queue derivation in the
-plan is the one its script gives.
+command on the sources, the bench, coverage and the mutants at both levels,
+takes the tile and the top through global placement with their equivalence
+and floorplan checks, runs the early sign-off on both levels, and checks that
+the queue derivation in the plan is the one its script gives.
 
-Other targets: `make tile-final` (the tile to GDS), `make tile-views`,
-`make top-place`, `make top-ir-estimate`, `make queue-bound`, and `make
-checks` for the project's own checks of targets that the sign-off command
-does not measure (SLVT share, instance counts, tile utilization, channel
-widths, a four-state reset run). The whole sign-off of a level is `signoff
-run signoff/carvel_tile.toml` (or `carvel_top.toml`) after its layout is
-built. Build results go to `build/`.
+`make signoff` builds both levels from the checkout to GDS, runs the sign-off
+command on the tile and then on the top, and runs the project's own checks on
+the signed-off layouts: `make checks` (SLVT share, instance counts, tile
+utilization, channel widths, a four-state reset run), `make flat-timing`,
+`make clock-insertion`, `make shift-sim-tile`, `make shift-sim-top` and
+`make power-compare`. Each check has a self-test that shows it failing on a
+bad input (`make checks-selftest`, `flat-selftest`, `shift-selftest`,
+`power-compare-selftest`). `make handoff` collects the views for chip
+integration (LEF, Liberty, GDS, netlist, SPEF, SDC). Build results go to
+`build/`.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off, 1.6d), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
