@@ -1,4 +1,4 @@
-# Tile power of every bench run against the virus run, on the routed tile
+# Power of every bench run against the virus run, on the routed tile and on the routed top
 
 SHELL := /bin/bash
 BUILD_DIR ?= build
@@ -14,7 +14,7 @@ POWER_JOBS ?= 4
 # Simulation uses Verilator, as the sign-off bench check does.
 POWER_ENV = FLOW_HOME=$(FLOW_HOME) POWER_JOBS=$(POWER_JOBS) POWER_LIBS="$(strip $(KIT_TYPICAL_LIBS))"
 
-.PHONY: power-compare power-compare-selftest
+.PHONY: power-compare power-compare-selftest power-compare-top power-compare-top-selftest
 
 power-compare:
 	mkdir -p $(POWER)
@@ -25,3 +25,26 @@ power-compare:
 power-compare-selftest:
 	$(POWER_ENV) scripts/power_compare.sh --selftest $(POWER)/work \
 	  $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC)
+
+# The top's own cells, with the tiles as RTL in the simulation and linked by
+# their abstract and typical model in the power analysis
+POWER_TOP := $(POWER)/top
+POWER_TOP_RESULTS ?= $(BUILD_DIR)/top/orfs/results/asap7/top/base
+POWER_TOP_NETLIST ?= $(POWER_TOP_RESULTS)/6_final.v
+POWER_TOP_SPEF ?= $(POWER_TOP_RESULTS)/6_final.spef
+POWER_TOP_SDC ?= constraints/carvel_top/func.sdc
+POWER_TILE_VIEWS ?= $(BUILD_DIR)/tile/views
+
+POWER_TOP_ENV = FLOW_HOME=$(FLOW_HOME) POWER_JOBS=$(POWER_JOBS) \
+  POWER_LIBS="$(strip $(KIT_TYPICAL_LIBS)) $(POWER_TILE_VIEWS)/carvel_tile_typical.lib" \
+  POWER_LEFS="$(strip $(KIT_LEFS)) $(POWER_TILE_VIEWS)/carvel_tile.lef"
+
+power-compare-top:
+	mkdir -p $(POWER_TOP)
+	set -o pipefail; $(POWER_TOP_ENV) scripts/power_compare.sh --level top $(POWER_TOP)/work \
+	  $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TOP_SDC) | tee $(POWER_TOP)/compare.log
+
+# Needs the activity files of power-compare-top
+power-compare-top-selftest:
+	$(POWER_TOP_ENV) scripts/power_compare.sh --selftest --level top $(POWER_TOP)/work \
+	  $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TOP_SDC)

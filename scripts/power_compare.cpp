@@ -1,4 +1,4 @@
-// Activity of the routed tile u_tile_0 over one bench run, as VCD
+// Activity of the routed tile or top over one bench run, as VCD
 #include "Vbench.h"
 #include "verilated.h"
 #include "verilated_vcd_c.h"
@@ -17,7 +17,14 @@ static double plusarg_real(VerilatedContext* context, const char* name, double f
   return std::atof(match.c_str() + prefix.size());
 }
 
-static bool tile_reset_released(vpiHandle reset) {
+static std::string plusarg_text(VerilatedContext* context, const char* name, const std::string& fallback) {
+  const std::string prefix = std::string("+") + name + "=";
+  const std::string match = context->commandArgsPlusMatch(prefix.c_str() + 1);
+  if (match.rfind(prefix, 0) != 0) return fallback;
+  return match.substr(prefix.size());
+}
+
+static bool reset_released(vpiHandle reset) {
   s_vpi_value value;
   value.format = vpiIntVal;
   vpi_get_value(reset, &value);
@@ -31,34 +38,35 @@ int main(int argc, char** argv) {
   const auto bench = std::make_unique<Vbench>(context.get(), "TOP");
 
   // The model's name leads every scope name.
-  const std::string scope = "TOP.carvel_tb.dut.u_tile_0";
-  const std::string vcd_prefix = "+power_vcd=";
-  const std::string vcd_arg = context->commandArgsPlusMatch("power_vcd=");
-  const std::string vcd_path = vcd_arg.rfind(vcd_prefix, 0) == 0 ? vcd_arg.substr(vcd_prefix.size()) : "";
+  const std::string scope = plusarg_text(context.get(), "power_scope", "TOP.carvel_tb.dut.u_tile_0");
+  const std::string vcd_path = plusarg_text(context.get(), "power_vcd", "");
 
   // Window in ns
-  // With no start given, the window opens when the tile's own reset is first
-  // released, so the reset cycles never count.
+  // With no start given, the window opens when the reset of tile 0 is first
+  // released, so the reset cycles never count. The reset must be seen low
+  // first, because a netlist that holds it inverted in a register shows it
+  // released before the first clock edge.
   const double from_ns = plusarg_real(context.get(), "power_from_ns", -1.0);
   const double to_ns = plusarg_real(context.get(), "power_to_ns", 1e18);
   const double ps_per_unit = std::pow(10.0, context->timeprecision() + 12);
 
-  const std::string reset_name = scope + ".rst_n";
+  const std::string reset_name = plusarg_text(context.get(), "power_reset", scope + ".rst_n");
   vpiHandle reset = vpi_handle_by_name(const_cast<char*>(reset_name.c_str()), nullptr);
   if (!vcd_path.empty() && from_ns < 0 && !reset) {
-    std::fprintf(stderr, "power_compare: %s.rst_n is not visible\n", scope.c_str());
+    std::fprintf(stderr, "power_compare: %s is not visible\n", reset_name.c_str());
     return 2;
   }
 
   VerilatedVcdC trace;
   if (!vcd_path.empty()) {
     bench->trace(&trace, 99);
-    // Cell ports, not the tile's own nets, because the power tool annotates
-    // activity on pins.
+    // Cell ports, not only the nets of the scope, because the power tool
+    // annotates activity on pins.
     trace.dumpvars(2, scope);
   }
   bool tracing = false;
   bool done = false;
+  bool reset_seen = false;
   double opened_ns = 0;
   double closed_ns = 0;
 
@@ -67,7 +75,14 @@ int main(int argc, char** argv) {
     const double now_ns = context->time() * ps_per_unit / 1000.0;
 
     if (!vcd_path.empty() && !tracing && !done) {
-      const bool start = from_ns >= 0 ? now_ns >= from_ns : tile_reset_released(reset);
+      bool start = false;
+      if (from_ns >= 0) {
+        start = now_ns >= from_ns;
+      } else if (!reset_released(reset)) {
+        reset_seen = true;
+      } else {
+        start = reset_seen;
+      }
       if (start) {
         trace.open(vcd_path.c_str());
         tracing = true;

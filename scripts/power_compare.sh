@@ -1,12 +1,20 @@
 #!/bin/bash
-# Tile power of every bench run, on the routed netlist of u_tile_0
-# Usage: power_compare.sh [--selftest] WORK NETLIST SPEF SDC [RUN_LIST]
+# Power of every bench run, on the routed tile of port 0 or the routed top
+# Usage: power_compare.sh [--selftest] [--level tile|top] WORK NETLIST SPEF SDC [RUN_LIST]
 set -euo pipefail
 
 selftest=0
-if [ "${1:-}" = "--selftest" ]; then
-  selftest=1
-  shift
+level=tile
+while [ $# -gt 0 ]; do
+  case $1 in
+    --selftest) selftest=1; shift ;;
+    --level) level=${2:-}; shift 2 ;;
+    *) break ;;
+  esac
+done
+if [ $# -lt 4 ]; then
+  echo "Usage: power_compare.sh [--selftest] [--level tile|top] WORK NETLIST SPEF SDC [RUN_LIST]"
+  exit 1
 fi
 work=$(realpath -m "$1")
 netlist=$(realpath "$2")
@@ -19,12 +27,36 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 jobs=${POWER_JOBS:-4}
 min_annotated=90
 
+# Levels
+# At the top the tiles stay RTL in the simulation and are left out of the
+# power, so the figures cover the strip's own cells alone.
+case $level in
+  tile)
+    design=carvel_tile
+    scope=TOP/carvel_tb/dut/u_tile_0
+    kept_scopes="TOP|carvel_tb|dut|u_tile_0"
+    exclude=""
+    excluded_cells=0
+    ;;
+  top)
+    design=carvel_top
+    scope=TOP/carvel_tb/dut
+    kept_scopes="TOP|carvel_tb|dut"
+    exclude="u_tile_*"
+    excluded_cells=8
+    ;;
+  *)
+    echo "Error: unknown level '$level' (tile or top)"
+    exit 1
+    ;;
+esac
+
 # Bad inputs
 # The self-test reuses the activity files of a full run in WORK. In the first
 # case the virus run gets the registers run's activity, in the second the
 # sustained run has no activity file, and in the third every other scope of
 # the registers run's activity file is renamed, so that about half of the
-# tile's pins have no activity. All three must fail.
+# level's own pins have no activity. All three must fail.
 if [ "$selftest" = 1 ]; then
   for name in test=virus test=registers test=sustained; do
     if [ ! -s "$work/runs/$name/activity.vcd" ]; then
@@ -47,8 +79,8 @@ if [ "$selftest" = 1 ]; then
   mkdir -p "$cases/sparse/runs/test=virus" "$cases/sparse/runs/test=registers"
   ln -s "$work/runs/test=virus/activity.vcd" "$cases/sparse/runs/test=virus/activity.vcd"
   cp "$work/runs/test=virus/window.txt" "$cases/sparse/runs/test=virus/"
-  awk '/^ *\$enddefinitions/ {body = 1}
-       !body && $1 == "$scope" && $3 !~ /^(TOP|carvel_tb|dut|u_tile_0)$/ && ++cell % 2 == 0 {
+  awk -v kept="^($kept_scopes)\$" '/^ *\$enddefinitions/ {body = 1}
+       !body && $1 == "$scope" && $3 !~ kept && ++cell % 2 == 0 {
          sub(/ \$end$/, "_renamed $end")
        }
        {print}' "$work/runs/test=registers/activity.vcd" > "$cases/sparse/runs/test=registers/activity.vcd"
@@ -60,13 +92,13 @@ if [ "$selftest" = 1 ]; then
   swapped=0
   missing=0
   sparse=0
-  POWER_SIMULATE=0 POWER_JOBS=2 "$0" "$cases/swapped" "$netlist" "$spef" "$sdc" "$cases/swapped/runs.txt" \
+  POWER_SIMULATE=0 POWER_JOBS=2 "$0" --level "$level" "$cases/swapped" "$netlist" "$spef" "$sdc" "$cases/swapped/runs.txt" \
     > "$cases/swapped.log" 2>&1 &
   swapped_job=$!
-  POWER_SIMULATE=0 POWER_JOBS=1 "$0" "$cases/missing" "$netlist" "$spef" "$sdc" "$cases/missing/runs.txt" \
+  POWER_SIMULATE=0 POWER_JOBS=1 "$0" --level "$level" "$cases/missing" "$netlist" "$spef" "$sdc" "$cases/missing/runs.txt" \
     > "$cases/missing.log" 2>&1 &
   missing_job=$!
-  POWER_SIMULATE=0 POWER_JOBS=1 "$0" "$cases/sparse" "$netlist" "$spef" "$sdc" "$cases/sparse/runs.txt" \
+  POWER_SIMULATE=0 POWER_JOBS=1 "$0" --level "$level" "$cases/sparse" "$netlist" "$spef" "$sdc" "$cases/sparse/runs.txt" \
     > "$cases/sparse.log" 2>&1 &
   sparse_job=$!
   wait "$swapped_job" || swapped=$?
@@ -96,12 +128,62 @@ fi
 POWER_LEFS=${POWER_LEFS:-$(ls "$kit"/lef/asap7_tech_1x_*.lef "$kit"/lef/asap7sc7p5t_28_{R,L,SL}_1x_*.lef)}
 export POWER_LIBS POWER_LEFS
 
+# Tile model for the power analysis
+# The top links the tiles by their abstract and typical model, which give
+# their pin loads and output slews. The power tool carries activity only
+# along arcs that are neither clock-to-output nor in the clock network, so
+# it would never reach the tiles' outputs and the cells that they drive, and
+# leave them without activity. The copy of the model used here therefore
+# relates every output arc to rst_n as a combinational arc. The output slews
+# depend on the load alone and are unchanged.
+if [ "$level" = top ]; then
+  libs=()
+  tile_libs=0
+  mkdir -p "$work/views"
+  for view in $POWER_LIBS $POWER_LEFS; do
+    [ -s "$view" ] || { echo "Error: no such view $view"; exit 1; }
+  done
+  for lib in $POWER_LIBS; do
+    if ! zgrep -qE '^\s*cell\s*\(\s*"?carvel_tile"?\s*\)' "$lib"; then
+      libs+=("$lib")
+      continue
+    fi
+    copy=$work/views/$(basename "${lib%.gz}")
+    zcat -f "$lib" | awk '
+      /^[[:space:]]*cell[[:space:]]*\(/ { tile = ($0 ~ /"?carvel_tile"?[[:space:]]*\)/) }
+      tile && /related_pin : "clk_core";/ { held = $0; next }
+      held != "" {
+        if ($0 ~ /timing_type : rising_edge;/) {
+          sub(/"clk_core"/, "\"rst_n\"", held)
+          sub(/rising_edge/, "combinational")
+          arcs++
+        }
+        print held
+        held = ""
+      }
+      { print }
+      END { if (arcs == 0) exit 1 }' > "$copy" \
+      || { echo "Error: no output arcs of carvel_tile in $lib"; exit 1; }
+    libs+=("$copy")
+    tile_libs=$((tile_libs + 1))
+  done
+  if [ "$tile_libs" -ne 1 ]; then
+    echo "Error: POWER_LIBS holds $tile_libs models of carvel_tile, not one"
+    exit 1
+  fi
+  if ! grep -qE '^\s*MACRO\s+carvel_tile\s*$' $POWER_LEFS; then
+    echo "Error: POWER_LEFS has no abstract of carvel_tile"
+    exit 1
+  fi
+  POWER_LIBS="${libs[*]}"
+fi
+
 # Bench runs, one plusargs entry a line
 mkdir -p "$work/runs"
 if [ -z "$run_list" ]; then
   run_list=$work/runs.txt
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-    "$root/designs/carvel_tile.json" > "$run_list"
+    "$root/designs/$design.json" > "$run_list"
 fi
 mapfile -t runs < "$run_list"
 if [ "${#runs[@]}" -eq 0 ]; then
@@ -120,10 +202,10 @@ throttle() {
   done
 }
 
-# One bench run with the tile's activity recorded
+# One bench run with the level's activity recorded
 # The virus run goes twice: the first pass finds the window that it prints,
 # and the second records only that window. Every other run is recorded from
-# the release of the tile's reset to its end.
+# the release of the reset of tile 0 to its end.
 simulate() {
   local plusargs=$1 dir=$2
   local -a window=()
@@ -140,10 +222,11 @@ simulate() {
     fi
     window=(+power_from_ns="$start" +power_to_ns="$end")
   fi
-  (cd "$root" && timeout 1800 "$binary" $plusargs +period_ns=0.943 +power_vcd="$dir/activity.vcd" "${window[@]}") \
+  (cd "$root" && timeout 1800 "$binary" $plusargs +period_ns=0.943 +power_vcd="$dir/activity.vcd" \
+    +power_scope="${scope//\//.}" +power_reset=TOP.carvel_tb.dut.u_tile_0.rst_n "${window[@]}") \
     > "$dir/sim.log" 2>&1 || true
   if ! tail -n 20 "$dir/sim.log" | grep -q "^BENCH PASS"; then
-    echo "bench run did not pass on the routed tile" > "$dir/error.txt"
+    echo "bench run did not pass on the routed $level" > "$dir/error.txt"
     return
   fi
   awk '$1 == "POWER" && $2 == "window_ns" {print $3, $4}' "$dir/sim.log" > "$dir/window.txt"
@@ -153,39 +236,78 @@ if [ "${POWER_SIMULATE:-1}" = 1 ]; then
   mkdir -p "$work/sim"
 
   # Simulation sources
-  # The routed tile takes its own module name, so that u_tile_0 alone runs on
-  # gates while the other seven tiles stay RTL. The kit has Verilog for its RVT
-  # cells only, so the simulated copy of the netlist uses the RVT names, which
-  # have the same function. Instance and net names are unchanged.
-  sed -E -e 's/^module carvel_tile \(/module carvel_tile_routed (/' \
-    -e 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$work/sim/tile_routed.v"
-  sed -E 's/^(\s*)carvel_tile u_tile_0 \(/\1carvel_tile_routed u_tile_0 (/' \
-    "$root/rtl/top/carvel_top.sv" > "$work/sim/carvel_top.sv"
-  for file in "$work/sim/tile_routed.v" "$work/sim/carvel_top.sv"; do
-    if ! grep -q "carvel_tile_routed" "$file"; then
-      echo "Error: could not rename the routed tile in $file"
-      exit 1
-    fi
-  done
-  cat > "$work/sim/visible.vlt" <<'VLT'
+  # The kit has Verilog for its RVT cells only, so the simulated copy of the
+  # netlist uses the RVT names, which have the same function. Instance and net
+  # names are unchanged.
+  sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$work/sim/netlist_rvt.v"
+  if [ "$level" = tile ]; then
+    # The routed tile takes its own module name, so that u_tile_0 alone runs
+    # on gates while the other seven tiles stay RTL.
+    sed -i -E 's/^module carvel_tile \(/module carvel_tile_routed (/' "$work/sim/netlist_rvt.v"
+    sed -E 's/^(\s*)carvel_tile u_tile_0 \(/\1carvel_tile_routed u_tile_0 (/' \
+      "$root/rtl/top/carvel_top.sv" > "$work/sim/carvel_top.sv"
+    for file in "$work/sim/netlist_rvt.v" "$work/sim/carvel_top.sv"; do
+      if ! grep -q "carvel_tile_routed" "$file"; then
+        echo "Error: could not rename the routed tile in $file"
+        exit 1
+      fi
+    done
+    cat > "$work/sim/visible.vlt.new" <<'VLT'
 `verilator_config
 public_flat_rd -module "carvel_tile_routed" -var "rst_n"
 VLT
-  python3 - "$root" "$work/sim" "$kit/verilog/stdcell" > "$work/sim/files.f" <<'PY'
+  else
+    # The routed top replaces the top's RTL and instantiates the tiles, which
+    # stay RTL.
+    if [ "$(grep -c '^ *carvel_tile u_tile_[0-7] (' "$work/sim/netlist_rvt.v")" -ne 8 ] \
+      || ! grep -q '^module carvel_top (' "$work/sim/netlist_rvt.v"; then
+      echo "Error: $netlist is not a top with eight tiles"
+      exit 1
+    fi
+    # Only the tiles' ports are traced, since the power tool needs the
+    # activity of their outputs. Tracing stops at the end of the port list.
+    tile_rtl=$root/rtl/tile/carvel_tile.sv
+    ports_end=$(awk '/^\);/ {print NR; exit}' "$tile_rtl")
+    if [ -z "$ports_end" ]; then
+      echo "Error: no end of the port list in $tile_rtl"
+      exit 1
+    fi
+    {
+      echo '`verilator_config'
+      echo 'public_flat_rd -module "carvel_tile" -var "rst_n"'
+      echo 'tracing_off -file "*/rtl/lib/*"'
+      for file in "$root"/rtl/tile/*.sv; do
+        if [ "$file" != "$tile_rtl" ]; then
+          echo "tracing_off -file \"*/rtl/tile/$(basename "$file")\""
+        fi
+      done
+      echo "tracing_off -file \"*/rtl/tile/carvel_tile.sv\" -lines $((ports_end + 1))-$(wc -l < "$tile_rtl")"
+    } > "$work/sim/visible.vlt.new"
+  fi
+  if cmp -s "$work/sim/visible.vlt.new" "$work/sim/visible.vlt"; then
+    rm "$work/sim/visible.vlt.new"
+  else
+    mv "$work/sim/visible.vlt.new" "$work/sim/visible.vlt"
+  fi
+  python3 - "$root" "$work/sim" "$kit/verilog/stdcell" "$level" > "$work/sim/files.f" <<'PY'
 import json, sys
-root, sim, cells = sys.argv[1:]
-design = json.load(open(f"{root}/designs/carvel_tile.json"))
+root, sim, cells, level = sys.argv[1:]
+design = json.load(open(f"{root}/designs/carvel_{level}.json"))
 for group in ["SEQ_RVT_TT_220101", "INVBUF_RVT_TT_201020", "SIMPLE_RVT_TT_201020",
               "AO_RVT_TT_201020", "OA_RVT_TT_201020"]:
     print(f"{cells}/asap7sc7p5t_{group}.v")
-print(f"{sim}/tile_routed.v")
+print(f"{sim}/netlist_rvt.v")
 for name in design["files"] + design["bench"]["files"]:
-    print(f"{sim}/carvel_top.sv" if name == "rtl/top/carvel_top.sv" else f"{root}/{name}")
+    if level == "tile" and name == "rtl/top/carvel_top.sv":
+        print(f"{sim}/carvel_top.sv")
+    elif not (level == "top" and name.startswith("rtl/top/")):
+        print(f"{root}/{name}")
 PY
 
   # Build, once for all runs
   binary=$work/sim/obj/bench
-  newer=$(find "$netlist" "$here/power_compare.cpp" "$root/rtl" "$root/tb" "$root/model" -newer "$binary" 2>/dev/null | head -1 || true)
+  newer=$(find "$netlist" "$here/power_compare.cpp" "$work/sim/visible.vlt" "$root/rtl" "$root/tb" "$root/model" \
+    -newer "$binary" 2>/dev/null | head -1 || true)
   if [ ! -x "$binary" ] || [ -n "$newer" ]; then
     (cd "$root" && verilator --cc --exe --build -j "$jobs" --timing --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
@@ -204,7 +326,7 @@ PY
   wait
 fi
 
-# Tile power from one activity file
+# Power from one activity file
 estimate() {
   local dir=$1
   [ -f "$dir/error.txt" ] && return
@@ -214,7 +336,7 @@ estimate() {
     return
   fi
   POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_SDC=$sdc POWER_VCD=$dir/activity.vcd \
-    POWER_SCOPE=TOP/carvel_tb/dut/u_tile_0 \
+    POWER_DESIGN=$design POWER_SCOPE=$scope POWER_EXCLUDE=$exclude \
     timeout 1800 openroad -no_splash -no_init -threads 1 -exit "$here/power_compare.tcl" \
     > "$dir/power.log" 2>&1 || echo "power analysis failed" > "$dir/error.txt"
 }
@@ -226,6 +348,9 @@ done
 wait
 
 # Results
+if [ -n "$exclude" ]; then
+  echo "Power of the cells of $design other than $exclude"
+fi
 printf "%-22s %-22s %10s %10s\n" run window_ns annotated power_mW
 status=0
 virus_mw=""
@@ -238,9 +363,19 @@ for plusargs in "${runs[@]}"; do
   if [ -f "$dir/window.txt" ]; then
     window=$(tr ' ' '-' < "$dir/window.txt")
   fi
-  vcd_pins=$(awk '$1 == "vcd" {print $2}' "$dir/power.log" 2>/dev/null || true)
-  other_pins=$(awk '$1 == "unannotated" {print $2}' "$dir/power.log" 2>/dev/null || true)
-  total_w=$(awk '$1 == "Total" && NF >= 5 {print $5}' "$dir/power.log" 2>/dev/null || true)
+  if [ -z "$exclude" ]; then
+    vcd_pins=$(awk '$1 == "vcd" {print $2}' "$dir/power.log" 2>/dev/null || true)
+    other_pins=$(awk '$1 == "unannotated" {print $2}' "$dir/power.log" 2>/dev/null || true)
+    total_w=$(awk '$1 == "Total" && NF >= 5 {print $5}' "$dir/power.log" 2>/dev/null || true)
+  else
+    vcd_pins=$(awk '$1 == "own" && $2 == "pins" {print $3}' "$dir/power.log" 2>/dev/null || true)
+    other_pins=$(awk '$1 == "own" && $2 == "pins" {print $4}' "$dir/power.log" 2>/dev/null || true)
+    total_w=$(awk '$1 == "own" && $2 == "power" {print $6}' "$dir/power.log" 2>/dev/null || true)
+    excluded=$(awk '$1 == "own" && $2 == "cells" {print $5}' "$dir/power.log" 2>/dev/null || true)
+    if [ ! -f "$dir/error.txt" ] && [ "$excluded" != "$excluded_cells" ]; then
+      echo "$exclude matched ${excluded:-no} instances, not $excluded_cells" > "$dir/error.txt"
+    fi
+  fi
   if [ ! -f "$dir/error.txt" ] && { [ -z "$vcd_pins" ] || [ -z "$other_pins" ] || [ -z "$total_w" ]; }; then
     echo "power report not understood" > "$dir/error.txt"
   fi
@@ -278,3 +413,7 @@ if ! awk -v v="$virus_mw" -v h="$highest_other" 'BEGIN {exit !(v > h)}'; then
   exit 1
 fi
 echo "The virus run draws the most: $virus_mw mW, against $highest_other mW for $highest_name"
+if [ -n "$highest_name" ]; then
+  awk -v v="$virus_mw" -v h="$highest_other" -v n="$highest_name" \
+    'BEGIN {printf "Virus margin over %s: %.3f mW", n, v - h; if (h > 0) printf ", %.1f%%", 100 * (v - h) / h; print ""}'
+fi
