@@ -25,6 +25,7 @@ help:
 	@echo "make queue-bound   the output queue derivation (doc/queue_bound.rst)"
 	@echo "make checks        the project's checks of targets that sign-off does not measure"
 	@echo "make power-compare the routed tile's power in every bench run, the virus highest"
+	@echo "make power-compare-top  the same for the routed top's own cells"
 	@echo "make flat-timing   setup and hold of the top with its tiles, flat, each mode and corner"
 	@echo "make clock-insertion  clock arrival from the corner pin and skew across the tiles"
 	@echo "make shift-sim-tile, shift-sim-top  a pattern through every scan chain of the routed netlists"

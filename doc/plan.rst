@@ -530,7 +530,9 @@ cycles port to port while valid words arrive in every cycle. The tile is
 tested where it stands, and its power is taken from the instance of port 0.
 ``make power-compare`` runs every bench run with that instance replaced by the
 routed tile and computes the tile's power for each, so that the virus can be
-shown to draw the most on the same routed netlist.
+shown to draw the most on the same routed netlist. ``make power-compare-top``
+does the same for the top's own cells on the routed top netlist, with the
+tiles as RTL. The virus draws the most at both levels (runs T5 and P10).
 
 .. list-table:: Bench runs
    :header-rows: 1

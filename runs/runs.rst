@@ -190,8 +190,18 @@ Commits name the RTL and scripts that the run used.
      - 153 edges over adjusted capacity
      - see ``top_signoff.rst``
      - 37,506 cells with 8 tiles
+   * - P10
+     - top
+     - 0cde000
+     - bench power on the routed top
+     -
+     -
+     -
+     -
+     -
+     - virus 14.21 mW, next 9.07 mW (own cells)
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
 ``tile_outline.rst`` (T6, T7), ``top_closure.rst`` (P4 to P9), ``top_signoff.rst`` (P9),
-``project_checks.rst`` (T7, P9).
+``project_checks.rst`` (T7, P9), ``top_power.rst`` (P10).

@@ -50,6 +50,7 @@ step clock-insertion make clock-insertion
 step shift-tile make shift-sim-tile
 step shift-top make shift-sim-top
 step power-compare make power-compare
+step power-compare-top make power-compare-top
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -42,7 +42,7 @@ Flat figures come from the project's scripts on the signed-off layouts.
 | layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T7, P9 |
 | SLVT share | <= 28% at each level | tile 6.7%, top 3.7% | T7, P9 |
 | static IR drop, virus power | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.405%, top 0.595%; 1.25% at 1.25 times | T7, P9 |
-| virus power draws the most | more than any bench run, same routed netlist | tile: virus 25.9 mW, next run 12.2 mW, sustained 400G mix 11.6 mW; top's own logic not compared yet | T5 |
+| virus power draws the most | more than any bench run, same routed netlist | tile: virus 25.9 mW, next run 12.2 mW, sustained 400G mix 11.6 mW; top's own cells: virus 14.2 mW, next run 9.1 mW, sustained 6.7 mW | T5, P10 |
 | instances (taps aside) | tile 26,000, top 11,000, about 219,000 placed | tile 33,895, top 36,970 with 8,494 port buffers, 308,130 in all | T7, P9 |
 | scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops | T7, P9 |
 | input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | |
@@ -79,9 +79,9 @@ command on the tile and then on the top, and runs the project's own checks on
 the signed-off layouts: `make checks` (SLVT share, instance counts, tile
 utilization, channel widths, a four-state reset run), `make flat-timing`,
 `make clock-insertion`, `make shift-sim-tile`, `make shift-sim-top` and
-`make power-compare`. Each check has a self-test that shows it failing on a
+`make power-compare` and `make power-compare-top`. Each check has a self-test that shows it failing on a
 bad input (`make checks-selftest`, `flat-selftest`, `shift-selftest`,
-`power-compare-selftest`). `make handoff` collects the views for chip
+`power-compare-selftest`, `power-compare-top-selftest`). `make handoff` collects the views for chip
 integration (LEF, Liberty, GDS, netlist, SPEF, SDC). Build results go to
 `build/`.
 
