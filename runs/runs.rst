@@ -192,7 +192,7 @@ Commits name the RTL and scripts that the run used.
      - 37,506 cells with 8 tiles
    * - P10
      - top
-     - 0cde000
+     - 0e84b82
      - bench power on the routed top
      -
      -
