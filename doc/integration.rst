@@ -37,8 +37,11 @@ registers, at every corner. These registers are the tiles' own input and
 output registers. The MAC cluster must launch, and the writers capture, with a
 clock whose latency at each corner matches that mean within the skew that the
 block keeps among its port registers. The budgets are then 425 ps for inputs
-and 470 ps for outputs, both with a minimum of 0. The latency figure for each
-corner is given here once the block's clock tree is built.
+and 470 ps for outputs, both with a minimum of 0. In the signed-off layout
+the mean latency from the ``clk_core`` pin, over the registers that the
+block's port budgets count from, is 483 ps at SS, 375 ps at TT and 318 ps at
+FF (run P9). ``clk_core`` reaches every register 467 to 540 ps after the pin
+at SS.
 
 Resets
 ------
