@@ -44,7 +44,7 @@ step top-signoff signoff run signoff/carvel_top.toml -j 8
 verdict top-signoff
 
 # Targets that sign-off does not measure, on the layouts just signed off
-step checks make checks
+step checks make -k checks
 step flat-timing make flat-timing
 step clock-insertion make clock-insertion
 step shift-tile make shift-sim-tile
