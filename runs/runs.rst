@@ -200,8 +200,19 @@ Commits name the RTL and scripts that the run used.
      -
      -
      - virus 14.21 mW, next 9.07 mW (own cells)
+   * - R1
+     - both
+     - 4ebf175
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels
+     - tile +90.4; top met
+     - 0
+     - tile +8.5, top +10.0 (FF)
+     - as T7 and P9
+     - 0
+     - 308,130 instances (pending)
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
 ``tile_outline.rst`` (T6, T7), ``top_closure.rst`` (P4 to P9), ``top_signoff.rst`` (P9),
-``project_checks.rst`` (T7, P9), ``top_power.rst`` (P10).
+``project_checks.rst`` (T7, P9), ``top_power.rst`` (P10),
+``release_signoff.rst`` (R1).
