@@ -19,8 +19,9 @@ The project's own checks of what the command does not measure pass on the
 same layouts, except the instance count: the block has about 40% more
 instances than the plan's estimate, because the tile has a third more
 flip-flops than estimated and the top buffers every stream pin and holds
-the stream inputs with hold buffers. The RTL is frozen at commit eec8b15.
-Open items stand in `signoff/pending`.
+the stream inputs with hold buffers. `make signoff` from a clean checkout
+rebuilt both levels and reproduced both results (run R1). The RTL is frozen
+at commit eec8b15. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
