@@ -28,7 +28,7 @@ error=$$(grep -m1 "^Error: " $$out/session.log | cut -c8-); \
 echo "$${result:-$$mode $$corner  error: $${error:-no result, see $$out/session.log}}"
 endef
 
-.PHONY: flat-timing clock-insertion flat-selftest
+.PHONY: flat-timing clock-insertion flat-setup-flops flat-selftest
 
 flat-timing:
 	@status=0; \
@@ -51,10 +51,21 @@ clock-insertion:
 	echo "Clock insertion: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# Worst setup at flip-flops and clock gates, the lockup latches and ports
+# aside, flat and in sign-off's list of every endpoint, functional mode at SS
+flat-setup-flops:
+	@status=0; \
+	mode=func; \
+	corner=SS; \
+	out=$(FLAT_OUT)/setup_flops; \
+	$(call flat_session,scripts/setup_flops.tcl); \
+	exit $$status
+
 # Each check must fail on a bad input: the tile's fast parasitics missing,
 # the slow sequential cells of one flavor missing, the top's first net
-# taken out of its slow parasitics, and one tile's clock tree slowed on the
-# late side, which must break the skew limit and setup inside that tile.
+# taken out of its slow parasitics, one tile's clock tree slowed on the late
+# side, which must break the skew limit and setup inside that tile, and an
+# empty list of sign-off's slacks.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 FLAT_SLOW_TILE := tests/cases/flat_slow_tile_clock.sdc
 
@@ -82,4 +93,8 @@ flat-selftest:
 	! $(MAKE) -f $(FLAT_MK) flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_EXTRA_SDC=$(FLAT_SLOW_TILE) \
 	  FLAT_OUT=$(FLAT_SELFTEST)/slow_tile
 	grep -E -q "^setup +tile +-[0-9.]+ +[1-9]" $(FLAT_SELFTEST)/slow_tile/timing/func_SS/summary.txt
+	: > $(FLAT_SELFTEST)/empty_slacks.tsv
+	! SETUP_SIGNOFF_SLACKS=$(FLAT_SELFTEST)/empty_slacks.tsv $(MAKE) -f $(FLAT_MK) flat-setup-flops \
+	  FLAT_OUT=$(FLAT_SELFTEST)/no_slacks
+	grep -q "^Error: missing or empty input .*/empty_slacks.tsv" $(FLAT_SELFTEST)/no_slacks/setup_flops/session.log
 	@echo "Self-test: the flat checks failed on every bad input, as they should"
