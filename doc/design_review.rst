@@ -7,7 +7,9 @@ ordinary operation, at limits, errors and mode changes, and at budgets. The
 second round worked further cases through the plan. Each finding below has a
 failing case, a severity, the fix that the plan now carries, and the test or
 run that covers it. Bench runs are named by their plusargs (see the
-verification section of the plan).
+verification section of the plan). A fault is a deliberate bug that the
+sign-off's fault check plants in a copy of the RTL, and the bench must catch
+it.
 
 First round
 -----------
@@ -31,14 +33,16 @@ First round
        through when the queue is empty. The occupancy is derived cycle by
        cycle for every length, SC value and start lane.
      - queue derivation (Output queue sizing in the plan); bench run
-       ``+test=queue``
+       ``+test=queue``; faults ``queue_no_write_through`` and
+       ``queue_full_early``
    * - R2
      - Non-MACsec frames of 71 to 78 bytes at 400G reach 4 to 5 queue
        entries without write-through, so depths 3 and 4 drop frames.
      - high
      - Write-through as in R1, and non-MACsec words leave the hold once the
        EtherType is known. ``FIFO_DEPTH`` is chosen from the derived bound.
-     - queue derivation; bench run ``+test=queue``
+     - queue derivation; bench run ``+test=queue`` (non-MACsec bursts that
+       fill all three entries); fault ``queue_no_write_through``
    * - R3
      - At depth 5 a word waits behind 4 others, 7 + 4 = 11 cycles from
        input register to output register against the limit of 10.
@@ -54,7 +58,8 @@ First round
      - The mask generator marks the held word as the frame's last kept word
        when the next word holds only dropped bytes of it, and the assembler
        closes the frame on the mark.
-     - bench run ``+test=frames`` (ICV-only end word)
+     - bench run ``+test=frames`` (ICV-only end word); fault
+       ``icv_end_unmarked``
    * - R5
      - A 46-byte SC=0 frame with SL=10 is padded to 60 bytes, with its ICV at
        bytes 30 to 45. Stripping the last 16 bytes would output 14 ICV bytes
@@ -64,7 +69,8 @@ First round
        secure data and the padding after it is removed too. A frame too short
        for its SL is a runt, and one longer than its padding allows is a
        protocol error.
-     - bench run ``+test=frames`` (padded short frames) and ``+test=protocol`` (runts)
+     - bench run ``+test=frames`` (padded short frames) and ``+test=protocol`` (runts);
+       fault ``sl_ignored``
    * - R6
      - A clock gate closed during reset gives its registers no edge, and a
        divider held in a joint reset stops ``clk_cfg``, so the AXI slave
@@ -74,7 +80,8 @@ First round
        keeps ``clk_cfg`` running through every reset, at the ``clk_core``
        rate while both resets are asserted (change C4). AXI ready and valid
        are held low by the synchronized ``clk_cfg`` reset.
-     - bench runs ``+test=core_reset`` and ``+test=cfg_reset``; four-state reset run (first full pass)
+     - bench runs ``+test=core_reset`` and ``+test=cfg_reset``; four-state reset run (first full pass);
+       faults ``reset_gate_closed`` and ``divider_held``
    * - R7
      - A core reset while a tile sends a long frame leaves that output frame
        without ``out_eof``, and its tail after the reset counts as a protocol
@@ -83,7 +90,8 @@ First round
      - The output register loads one closing word with ``out_eof`` and
        ``out_error`` at the start of the reset, and the locator discards
        input until the next start without counting.
-     - bench run ``+test=core_reset``
+     - bench run ``+test=core_reset``; faults ``reset_no_closing_word``
+       and ``reset_tail_counted``
    * - R8
      - The outline sized from the pre-scan netlist ends at 63 to 72%
        utilization against 52%.
@@ -131,7 +139,7 @@ Second round
        residue, so at most two words complete in a cycle. The derivation and
        the worst latency include the extra cycle.
      - bench run ``+test=frames`` (three-completion case); queue
-       derivation (completions per cycle)
+       derivation (completions per cycle); fault ``three_completions``
    * - S2
      - The stream port delays named no clock reference. Taken from the
        corner pin, outputs miss by 150 ps at the allowed insertion. Taken
@@ -150,7 +158,8 @@ Second round
      - medium
      - A frame closed by a missing end with an empty residue sends one
        closing word (``out_eof``, ``out_error``, data zero, last lane 0).
-     - bench run ``+test=protocol`` (missing end after a valid gap)
+     - bench run ``+test=protocol`` (missing end after a valid gap);
+       fault ``missing_end_no_closing``
    * - S4
      - The plan both held the divider while both resets were asserted and
        cleared it for one cycle. Held, ``clk_cfg`` stops and the
@@ -159,7 +168,8 @@ Second round
      - The divider runs through every reset. During a joint reset it passes
        every ``clk_core`` pulse while the ``clk_cfg`` logic is held in reset,
        and it leaves that reset in a known phase (C4).
-     - bench runs ``+test=core_reset`` and ``+test=cfg_reset``; four-state reset run (first full pass)
+     - bench runs ``+test=core_reset`` and ``+test=cfg_reset``; four-state reset run (first full pass);
+       fault ``divider_held``
 
 Changes after the review
 ------------------------

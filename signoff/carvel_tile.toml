@@ -67,3 +67,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement"
+
+# Faults planted for the design review findings
+[[fault]]
+patch = "tests/faults/queue_no_write_through.patch"
+fails = "bench:run/test=queue"
+
+[[fault]]
+patch = "tests/faults/queue_full_early.patch"
+fails = "bench:run/test=queue"
+
+[[fault]]
+patch = "tests/faults/icv_end_unmarked.patch"
+fails = "bench:run/test=frames"
+
+[[fault]]
+patch = "tests/faults/sl_ignored.patch"
+fails = "bench:run/test=frames"
+
+[[fault]]
+patch = "tests/faults/reset_gate_closed.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/reset_no_closing_word.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/reset_tail_counted.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/three_completions.patch"
+fails = "bench:run/test=frames"
+
+[[fault]]
+patch = "tests/faults/missing_end_no_closing.patch"
+fails = "bench:run/test=protocol"

@@ -58,3 +58,8 @@ reason = "every response is OKAY (interface specification, AXI4-Lite slave)"
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wstrb[1]"]
 reason = "the protection inputs and address bits 1:0 are ignored, and no writable register field lies in data bits 15:2, so their byte strobe 1 is unused (interface specification, register map)"
+
+# Faults planted for the design review findings
+[[fault]]
+patch = "tests/faults/divider_held.patch"
+fails = "bench:run/test=cfg_reset"
