@@ -2,8 +2,10 @@
 # It extracts, repairs setup, hold and limits, routes the changed nets and
 # extracts again, and takes back a round that made timing worse. The hold
 # margin of 5 ps covers the step from its extraction to sign-off's. Its
-# timing read the tiles' event paths into the counters' clock gates 20 to
-# 25 ps better than sign-off did (top runs P6 to P8), hence the setup margin.
-repair_routed_timing -setup_margin 30 -hold_margin 5 \
+# setup reads at most 5.1 ps better than sign-off's (top run P9), hence the
+# setup margin.
+# With ECO_LIMITS 0 the session leaves slew and capacitance alone.
+set limits [expr {$::env(ECO_LIMITS) ? {} : {-skip_design}}]
+repair_routed_timing -setup_margin 6 -hold_margin 5 {*}$limits \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -droute_end_iter 64 -verbose 1]
