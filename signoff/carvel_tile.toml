@@ -24,13 +24,13 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = ["in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.595]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.530]
+output_ns = [0.0, 0.630]
 load_ff = 10.0
 
 [[timing.port]]
@@ -67,6 +67,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement"
+
+# Committed views for the level above
+[[rebuilt]]
+committed = "views/carvel_tile/carvel_tile.lef"
+built = "build/tile/views/carvel_tile.lef"
+
+[[rebuilt]]
+committed = "views/carvel_tile/carvel_tile_*.lib"
+built = "build/tile/views/carvel_tile_*.lib"
 
 # Faults planted for the design review findings
 [[fault]]

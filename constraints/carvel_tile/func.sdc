@@ -25,15 +25,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Stream input
-# The top's budget of 425 at its die pins, plus 45 for the top's port buffer and
-# the 10 um of strip wiring up to this pin (both measured at SS).
-set_input_delay {*}$outside -max 470 [get_ports {in_*}]
+# The top's budget of 425 at its die pins, plus 170 that the top spends up to
+# this pin at SS: the driver, its delay cell, 15 um of wire and the hold
+# delay that it adds in front of some bits (plan, Port budgets).
+set_input_delay {*}$outside -max 595 [get_ports {in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {in_*}]
 
 # Stream output
-# The top's budget of 470 at its die pins, plus 60 for the 10 um of wiring and
-# the top's port buffer driving its 10 fF load.
-set_output_delay {*}$outside -max 530 [get_ports {out_*}]
+# The top's budget of 470 at its die pins, plus 160 that the top spends from
+# this pin at SS: the port buffer on its 10 fF load, 3 um of wire and the
+# hold delay that it adds behind some bits (plan, Port budgets).
+set_output_delay {*}$outside -max 630 [get_ports {out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {out_*}]
 
 # Configuration and reset from the strip
@@ -51,7 +53,8 @@ set_output_delay {*}$outside -max 400 [get_ports {evt_*}]
 set_output_delay {*}$outside -min 0 [get_ports {evt_*}]
 
 # Scan ports
-# These come from and go to die pins like the stream ports.
+# These pass the top's chain buffers and lockup latches, and keep the
+# budgets that the stream had with a port buffer in the strip.
 set_input_delay {*}$outside -max 470 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 530 [get_ports {scan_out*}]

@@ -31,7 +31,7 @@ ORFS_tile = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(ORFS_TOOLS) DONT_USE_CELLS="$(KIT_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-report tile-check tile-equivalence \
-  tile-floorplan-check tile-check-faults tile-views tile-picture tile-ci tile-scan \
+  tile-floorplan-check tile-check-faults tile-views tile-views-update tile-picture tile-ci tile-scan \
   tile-cts tile-grt tile-route tile-final
 
 # Synthesis
@@ -232,6 +232,7 @@ tile-ci: tile-check tile-equivalence tile-floorplan-check tile-check-faults $(TI
 $(TILE)/views/carvel_tile.lef: $(TILE_RESULTS)/6_final.odb flow/common/abstract.tcl
 	mkdir -p $(@D)
 	LAYOUT_ODB=$< LAYOUT_LEF=$@ $(PNR_RUN) flow/common/abstract.tcl > $(TILE)/views/abstract.log 2>&1
+	python3 scripts/view_header.py $@ "make tile-views from the routed tile"
 
 $(TILE)/views/func_views.sdc: $(TILE_FUNC_SDC)
 	mkdir -p $(@D)
@@ -249,7 +250,13 @@ $(TILE_MODELS): $(TILE)/views/carvel_tile_%.lib: \
 	  LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef LAYOUT_MODEL=$@ LAYOUT_MODEL_NAME=carvel_tile_$* \
 	  $(PNR_RUN) flow/common/timing_model.tcl > $(TILE)/views/$*.log 2>&1 \
 	  || { tail -5 $(TILE)/views/$*.log; exit 1; }
+	python3 scripts/view_header.py $@ "make tile-views from the routed tile at the $* corner"
 
 tile-views: $(TILE)/views/carvel_tile.lef $(TILE_MODELS)
+
+# The committed copies, which sign-off holds equal to the ones just built
+tile-views-update: tile-views
+	mkdir -p views/carvel_tile
+	cp $(TILE)/views/carvel_tile.lef $(TILE_MODELS) views/carvel_tile/
 
 .DEFAULT_GOAL := $(TILE_DEFAULT_GOAL)

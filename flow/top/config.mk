@@ -64,11 +64,11 @@ export HOLD_SLACK_MARGIN = 8
 
 # Repair margins
 # Slew at the tiles' scan_en pins came out 7% over their limit after
-# routing (run P3), so repair leaves 15% in hand. The layout's timing reads
-# the tiles' event paths into the counters' clock gates 20 to 25 ps better
-# than sign-off does (runs P6 to P8), so setup repair aims 30 ps above 0.
+# routing (run P3), so repair leaves 15% in hand. On extracted wires the
+# layout reads setup at most 5.1 ps better than sign-off does (run P9,
+# runs/top_correlation.rst), so setup repair aims 6 ps above 0.
 export SLEW_MARGIN = 15
-export SETUP_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 6
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl

@@ -3,7 +3,8 @@
 # scan_en free and the layout's shift-path constraints, but without the
 # allowance that the steps before routing make for estimated wires. The
 # shift session takes sign-off's own shift constraints, whose mean clock
-# arrival differs, and lays the fillers at its end.
+# arrival differs, repairs no slew or capacitance (ECO_LIMITS 0) and lays
+# the fillers at its end.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design $::env(ECO_INPUT) $::env(ECO_SDC)

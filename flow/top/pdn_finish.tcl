@@ -55,6 +55,12 @@ foreach name {VDD VSS} {
   }
   $port setSigType [$net getSigType]
   $port setIoType INOUT
+  # The grid builder gives every strap that reaches the die's edge a pin
+  # there. Those would feed the grid from the edges, where the chip has no
+  # supply, so only the pins under the bumps stay.
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
   set m9_boxes($name) {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {

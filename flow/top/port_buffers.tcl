@@ -1,32 +1,24 @@
-# Port buffers, each stream buffer in line with its pin
+# Port buffers, with delay cells at the stream inputs
 
 set block [ord::get_db_block]
 
 # Every port gets a buffer, clocks aside. An output buffer must drive the
-# 10 fF outside within the 60 ps that the tile's output budget leaves to the
-# top, which takes an LVT BUFx4 (49 ps at the slow corner, against 63 for
-# RVT). The buffers are kept from the removal of buffers ahead of
+# 10 fF outside, which takes an LVT BUFx4 (49 ps at the slow corner, against
+# 63 for RVT). The buffers are kept from the removal of buffers ahead of
 # timing-driven placement, which takes port buffers too.
 set port_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] in $port_buffers} {
-      set_dont_touch [$iterm getInst]
-    }
-  }
-}
 
-# Stream buffers
-# A buffer whose other side meets only a tile pin belongs to a stream port
-# (or to an end of a scan chain). Buffers of pins on the south edge go to
-# the free rows between the corner region and the port regions, those of
-# pins on the north edge to the band above the tiles.
+# Stream inputs
+# A stream input already has a buffer of its own inside the tile, 15 um from
+# the die pin. Sign-off reads the tile by its timing model, though, and wants
+# a buffer between every port and the tile pin, and the stream inputs need
+# hold delay in the top as well (runs P11 and P18). Each stream input's
+# buffer is therefore a small hold delay cell, which gives that delay in
+# place of a plain buffer and hold buffers behind it. A buffer whose output
+# meets only a tile pin belongs to a stream input. The scan ports keep plain
+# buffers, since the chains are stitched through them.
 proc tile_side {net buffer} {
   set others 0
   foreach iterm [$net getITerms] {
@@ -41,6 +33,49 @@ proc tile_side {net buffer} {
   return [expr {$others == 1 && [llength [$net getBTerms]] == 0}]
 }
 
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set stream_inputs 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [string match scan_* [$port getName]] || $net eq "NULL"
+      || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[[$buffer getMaster] getName] ni $port_buffers} {
+    continue
+  }
+  if {[tile_side [[$buffer findITerm Y] getNet] $buffer]} {
+    $buffer swapMaster $delay_master
+    incr stream_inputs
+  }
+}
+if {$stream_inputs != 8 * 527} {
+  error "$stream_inputs stream inputs found, not [expr {8 * 527}]"
+}
+lappend port_buffers [$delay_master getName]
+
+# Kept from the removal of buffers
+set kept 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $port_buffers} {
+      set_dont_touch [$iterm getInst]
+      incr kept
+    }
+  }
+}
+puts "Port buffers: $kept, of which $stream_inputs are delay cells at stream inputs"
+
+# Stream buffers
+# A buffer whose other side meets only a tile pin belongs to a stream port
+# (or to an end of a scan chain). Buffers of pins on the south edge go to
+# the free rows between the corner region and the port regions, those of
+# pins on the north edge to the band above the tiles.
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set south {}
 set north {}

@@ -32,7 +32,7 @@ ORFS_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_GDS=$(abspath $(TOP_TILE_GDS)) TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) \
   CTS_SKEW_ARGS="$(call pnr_skew_bound,$(TOP_MAX_SKEW))" $(ORFS_TOOLS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-ir-estimate top-synth top-floorplan top-place top-report top-picture \
+.PHONY: top-views top-ir-estimate top-synth top-floorplan top-place top-report top-picture \
   top-check top-equivalence top-floorplan-check top-check-faults top-ci \
   top-scan top-cts top-grt top-route top-final
 
@@ -162,7 +162,10 @@ $(eval $(call layout_step,top,5_2_route,$(TOP)/stamps/5_1_grt.sum,,\
   $(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_1_grt.odb))
 
 # Repair on extracted wires and fillers, in place of the flow's filler step
-# The functional session first, then the shift session, which lays fillers
+# The functional session first, then the shift session, which lays fillers.
+# The shift session leaves slew and capacitance to the functional one: its
+# repair of them buffered the tiles' event outputs, whose setup it times only
+# at 10 ns, and took 17 ps from those paths (run P9).
 $(eval $(call content_stamp,$(TOP)/stamps/5_3_fillcell.sum,$(TOP)/stamps/5_2_route.sum \
   flow/top/eco.tcl flow/top/route_layers.tcl $(ROUTED_REPAIR) $(TOP_ECO_SDC) $(TOP_SHIFT_SDC)))
 
@@ -171,10 +174,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)
 	cp $(TOP_ECO_SDC) $(TOP_RESULTS)/5_2_eco_func.sdc
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_eco_shift.sdc
 	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_func \
-	  ECO_INPUT=5_2_route.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_eco_func.odb ECO_FILL=0 > /dev/null
+	  ECO_INPUT=5_2_route.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_eco_func.odb ECO_FILL=0 ECO_LIMITS=1 > /dev/null
 	test -f $(TOP_RESULTS)/5_2_eco_func.odb || { tail -20 $(TOP_LOGS)/5_3_eco_func.log; exit 1; }
 	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_shift \
-	  ECO_INPUT=5_2_eco_func.odb ECO_SDC=5_2_eco_shift.sdc ECO_OUTPUT=5_3_fillcell.odb ECO_FILL=1 > /dev/null
+	  ECO_INPUT=5_2_eco_func.odb ECO_SDC=5_2_eco_shift.sdc ECO_OUTPUT=5_3_fillcell.odb ECO_FILL=1 ECO_LIMITS=0 > /dev/null
 	test -f $@ || { tail -20 $(TOP_LOGS)/5_3_eco_shift.log; exit 1; }
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)/5_3_fillcell.odb $(TOP)/reports/congestion.txt
@@ -269,3 +272,28 @@ $(TOP)/reports/cts_timing.rpt: $(TOP_RESULTS)/4_cts.odb flow/common/stage_report
 	LAYOUT_ODB=$< LAYOUT_SDC=$(TOP_RESULTS)/4_cts.sdc REPORT=$@ $(TOP_STAGE_REPORT) > $(@D)/cts_timing.log 2>&1 \
 	  || { tail -5 $(@D)/cts_timing.log; exit 1; }
 	head -8 $@
+
+# Abstract and timing views of the routed top for chip integration, written
+# as the tile's are: one corner a session, from constraints without
+# set_driving_cell, with each tile linked by its model of the same corner.
+$(TOP)/views/carvel_top.lef: $(TOP_RESULTS)/6_final.odb flow/common/abstract.tcl
+	mkdir -p $(@D)
+	LAYOUT_ODB=$< LAYOUT_LEF=$@ $(PNR_RUN) flow/common/abstract.tcl > $(TOP)/views/abstract.log 2>&1
+	python3 scripts/view_header.py $@ "make top-views from the routed top"
+
+$(TOP)/views/func_views.sdc: $(TOP_FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+TOP_MODELS := $(foreach corner,slow typical fast,$(TOP)/views/carvel_top_$(corner).lib)
+
+$(TOP_MODELS): $(TOP)/views/carvel_top_%.lib: \
+  $(TOP_RESULTS)/6_final.odb $(TOP)/views/func_views.sdc flow/common/timing_model.tcl
+	LAYOUT_ODB=$< LAYOUT_SDC=$(TOP)/views/func_views.sdc \
+	  LAYOUT_LIBS="$(TILE_CORNER_LIBS_$*) $(TILE_VIEWS)/carvel_tile_$*.lib" \
+	  LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef LAYOUT_MODEL=$@ LAYOUT_MODEL_NAME=carvel_top_$* \
+	  $(PNR_RUN) flow/common/timing_model.tcl > $(TOP)/views/$*.log 2>&1 \
+	  || { tail -5 $(TOP)/views/$*.log; exit 1; }
+	python3 scripts/view_header.py $@ "make top-views from the routed top at the $* corner"
+
+top-views: $(TOP)/views/carvel_top.lef $(TOP_MODELS)
