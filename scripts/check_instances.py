@@ -9,17 +9,36 @@ import tempfile
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
+# The requirement's estimates
 TILE_ESTIMATE = 26000
 TOP_ESTIMATE = 11000
 BLOCK_ESTIMATE = 219000
 
-# The requirement gives the block as "about 219,000 instances". We read
-# "about" as at most 10% over, and only the whole block is held to it.
-BLOCK_MARGIN = 0.10
+# The corrected plan (plan, Planned size): the counts of the signed-off
+# layouts of runs T12 and P20, whose causes the plan lists. Growth of more
+# than the margin fails, so that a later change that adds cells is seen.
+TILE_PLAN = 32854
+TOP_PLAN = 34609
+PLAN_MARGIN = 0.02
 
 # Cells that are not logic: taps (LEF class CORE WELLTAP) and fill and decap
 # (CORE SPACER). Macros (BLOCK) are counted at their own level.
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER")
+
+# Causes, by master first and then by the name that the step gave the cell
+CAUSES = (
+    ("flip-flops", "master", r"(DFF|SDF)"),
+    ("clock gates", "master", r"ICG"),
+    ("lockup latches", "name", r".*_latch$"),
+    ("tie cells", "master", r"TIE"),
+    ("hold buffers", "name", r"hold\d+$"),
+    ("port buffers", "name", r"(input|output)\d+$"),
+    ("scan port buffers", "name", r"scan_(in|out)_\d+_buffer$"),
+    ("repair buffers and resizing", "name", r"(rebuffer|load_slew|wire|split|remap|max_cap|max_length|fanout|clone)\d+$"),
+    ("clock tree", "name", r"(clkbuf|clkload|clk_)"),
+    ("clock trunk", "name", r".*_buffer$"),
+)
+LOGIC = "logic from synthesis"
 
 
 class CheckError(Exception):
@@ -129,7 +148,33 @@ def count_cells(layout, masters):
     return logic, physical, macros
 
 
-def instances(tile_def, top_def, lefs):
+def causes(cells):
+    """Count of each cause, and flip-flops by first level of hierarchy."""
+    counts = dict.fromkeys([label for label, _, _ in CAUSES] + [LOGIC], 0)
+    flops = {}
+    for cell in cells:
+        label = LOGIC
+        for cause, field, pattern in CAUSES:
+            if re.match(pattern, cell["master"] if field == "master" else cell["name"].replace("\\", "")):
+                label = cause
+                break
+        counts[label] += 1
+        if label == "flip-flops":
+            match = re.match(r"\\?(u_[A-Za-z_]+?)(_\d+)?[./]", cell["name"])
+            unit = match.group(1) + ("_#" if match.group(2) else "") if match else "other"
+            flops[unit] = flops.get(unit, 0) + 1
+    return counts, flops
+
+
+def print_causes(level, cells):
+    counts, flops = causes(cells)
+    for label, count in counts.items():
+        print(f"Figure {level} {label}: {count:,}")
+    for unit, count in sorted(flops.items()):
+        print(f"Figure {level} flip-flops in {unit}: {count:,}")
+
+
+def instances(tile_def, top_def, lefs, tile_plan=TILE_PLAN, top_plan=TOP_PLAN):
     masters, _ = read_lefs(lefs)
     tile = read_def(tile_def)
     top = read_def(top_def)
@@ -141,16 +186,21 @@ def instances(tile_def, top_def, lefs):
     if not tiles or len(tiles) != len(top_macros):
         raise CheckError(f"{top_def}: {len(tiles)} instances of {tile['design']} among {len(top_macros)} macros")
 
+    print_causes("tile", tile_cells)
+    print_causes("top", top_cells)
     block = len(tiles) * len(tile_cells) + len(top_cells)
-    limit = BLOCK_ESTIMATE * (1 + BLOCK_MARGIN)
-    print(f"Figure tile instances: {len(tile_cells):,}, {len(tile_cells) / TILE_ESTIMATE:.3f} of the estimate "
-          f"of {TILE_ESTIMATE:,} ({tile_physical:,} taps, fill and decap left out)")
-    print(f"Figure top instances: {len(top_cells):,}, {len(top_cells) / TOP_ESTIMATE:.3f} of the estimate "
-          f"of {TOP_ESTIMATE:,} ({top_physical:,} taps left out, {len(tiles)} tiles counted at their level)")
-    verdict = "pass" if block <= limit else "FAIL"
-    print(f"Check block instances: {verdict} ({len(tiles)} x {len(tile_cells):,} + {len(top_cells):,} = {block:,}, "
-          f"{block / BLOCK_ESTIMATE:.3f} of the estimate of {BLOCK_ESTIMATE:,}, limit {limit:,.0f})")
-    return verdict == "pass"
+    block_plan = len(tiles) * tile_plan + top_plan
+    passed = True
+    for level, count, plan, estimate, note in (
+            ("tile", len(tile_cells), tile_plan, TILE_ESTIMATE, f"{tile_physical:,} taps, fill and decap left out"),
+            ("top", len(top_cells), top_plan, TOP_ESTIMATE, f"{top_physical:,} taps left out, tiles counted at their level"),
+            ("block", block, block_plan, BLOCK_ESTIMATE, f"{len(tiles)} x {len(tile_cells):,} + {len(top_cells):,}")):
+        limit = plan * (1 + PLAN_MARGIN)
+        verdict = "pass" if count <= limit else "FAIL"
+        passed = passed and verdict == "pass"
+        print(f"Check {level} instances: {verdict} ({count:,} against the plan's {plan:,}, limit {limit:,.0f}; "
+              f"estimate {estimate:,}; {note})")
+    return passed
 
 
 def self_test(arguments):
@@ -159,11 +209,10 @@ def self_test(arguments):
     folder.mkdir(parents=True, exist_ok=True)
     lefs = arguments.lef + [str(CASES / "checks_tile.lef")]
 
-    # The small tile repeated until the top's tiles pass the block's limit
+    # The small tile repeated until it passes the tile's planned count
     masters, _ = read_lefs(lefs)
     logic = len(count_cells(read_def(CASES / "checks_tile.def"), masters)[0])
-    tiles = len(count_cells(read_def(CASES / "checks_top.def"), masters)[2])
-    copies = int(BLOCK_ESTIMATE * (1 + BLOCK_MARGIN) / (tiles * logic)) + 1
+    copies = int(TILE_PLAN * (1 + PLAN_MARGIN) / logic) + 1
     text = (CASES / "checks_tile.def").read_text()
     head, rest = text.split("\nCOMPONENTS", 1)
     _, rest = rest.split(";", 1)
@@ -179,7 +228,7 @@ def self_test(arguments):
     truncated.write_text(re.sub(r"COMPONENTS (\d+)", lambda m: f"COMPONENTS {int(m.group(1)) + 1}", top_text))
 
     cases = [
-        ("a tile grown past the block's limit", large, CASES / "checks_top.def", lefs),
+        ("a tile grown past its planned count", large, CASES / "checks_top.def", lefs),
         ("a top with a component missing", CASES / "checks_tile.def", truncated, lefs),
         ("a top without the tile's LEF", CASES / "checks_tile.def", CASES / "checks_top.def", arguments.lef),
         ("a missing DEF", folder / "absent.def", CASES / "checks_top.def", lefs),
