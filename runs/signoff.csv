@@ -19,16 +19,16 @@ carvel_top,bench_cycles,2752
 carvel_top,bench_line_gbps,400.17
 carvel_top,bench_virus_end_ns,1249.9
 carvel_top,bench_virus_start_ns,66.432
-carvel_top,cell_area_um2,4148.96
-carvel_top,core_area_um2,100441
-carvel_top,die_area_um2,102138
+carvel_top,cell_area_um2,3929.15
+carvel_top,core_area_um2,100777
+carvel_top,die_area_um2,102475
 carvel_top,excepted_endpoints,12
 carvel_top,exceptions,8
-carvel_top,hold_slack_ns,0.010023
+carvel_top,hold_slack_ns,0.011086
 carvel_top,max_delays_ns,0.943
 carvel_top,period_ns,0.943
-carvel_top,power_mw,216.786
+carvel_top,power_mw,214.705
 carvel_top,setup_slack_ns,0
-carvel_top,synth_cells,14405
+carvel_top,synth_cells,14135
 carvel_top,timed_endpoints,30972
-carvel_top,wire_length_um,333626
+carvel_top,wire_length_um,328127
