@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/flat.mk
 include scripts/shift.mk
+include scripts/ir.mk
 
 .PHONY: help bench queue-bound ci early-tile early-top signoff-front signoff handoff
 
@@ -28,6 +29,12 @@ help:
 	@echo "make power-compare-top  the same for the routed top's own cells"
 	@echo "make flat-timing   setup and hold of the top with its tiles, flat, each mode and corner"
 	@echo "make clock-insertion  clock arrival from the corner pin and skew across the tiles"
+	@echo "make flat-setup-flops  worst functional setup at flip-flops and clock gates, flat and in sign-off's list"
+	@echo "make ir-maps, grid-current  static drop maps and grid currents from the sign-off runs"
+	@echo "make power-compare-block  every bench run's power on the whole routed block, the virus highest"
+	@echo "make virus-activity  the virus run's activity on the routed netlists"
+	@echo "make top-views     the routed top's abstract and timing models"
+	@echo "make tile-views-update  copy the tile's views into views/carvel_tile"
 	@echo "make shift-sim-tile, shift-sim-top  a pattern through every scan chain of the routed netlists"
 	@echo "make signoff       both levels to GDS, the sign-off command on each, and the checks above"
 	@echo "make handoff       the views for chip integration, in build/handoff"
@@ -58,18 +65,32 @@ ci:
 signoff:
 	scripts/signoff_steps.sh
 
-# Views for chip integration: the tile's abstract, models and GDS, and the
-# top's GDS, netlist, parasitics and constraints of both modes. The one set
-# of extraction rules of the kit serves every corner, so one SPEF does too.
+# Views for chip integration, from the signed-off layouts in this build
+# folder. The kit ships one set of extraction rules, so the parasitics of
+# every corner come from one extraction, written once under each corner's
+# name. HANDOFF_RUN names the run in runs/ that made the layouts.
 HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_CORNERS := SS TT FF
 
-handoff: $(TOP_RESULTS)/6_final.gds tile-views
-	mkdir -p $(HANDOFF)
+handoff: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def tile-views top-views virus-activity
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/virus
 	cp $(TILE)/views/carvel_tile.lef $(TILE)/views/carvel_tile_*.lib $(HANDOFF)/
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/carvel_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/carvel_tile.v
+	cp constraints/carvel_tile/func.sdc $(HANDOFF)/carvel_tile_func.sdc
+	cp constraints/carvel_tile/shift.sdc $(HANDOFF)/carvel_tile_shift.sdc
+	cp $(TOP)/views/carvel_top.lef $(TOP)/views/carvel_top_*.lib $(HANDOFF)/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/carvel_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/carvel_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/carvel_top.spef
 	cp constraints/carvel_top/func.sdc $(HANDOFF)/carvel_top_func.sdc
 	cp constraints/carvel_top/shift.sdc $(HANDOFF)/carvel_top_shift.sdc
-	ls $(HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/carvel_tile_$$corner.spef; \
+	  cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/carvel_top_$$corner.spef; \
+	done
+	python3 scripts/bump_map.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/carvel_top_bumps.csv
+	cp runs/tile_ir_vdd.png runs/tile_ir_vss.png runs/top_ir_vdd.png runs/top_ir_vss.png $(HANDOFF)/
+	cp -r $(VIRUS)/. $(HANDOFF)/virus/
+	python3 scripts/manifest.py $(HANDOFF) --run $(HANDOFF_RUN)

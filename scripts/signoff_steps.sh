@@ -46,11 +46,15 @@ verdict top-signoff
 # Targets that sign-off does not measure, on the layouts just signed off
 step checks make -k checks
 step flat-timing make flat-timing
+step flat-setup-flops make flat-setup-flops
 step clock-insertion make clock-insertion
 step shift-tile make shift-sim-tile
 step shift-top make shift-sim-top
 step power-compare make power-compare
 step power-compare-top make power-compare-top
+
+# Drop maps and grid currents of the sign-off runs, kept in the build folder
+step ir-maps make ir-maps grid-current IR_MAPS=build/ir_maps
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
