@@ -1,4 +1,4 @@
-# Power of every bench run against the virus run, on the routed tile and on the routed top
+# Power of every bench run against the virus run, on the routed tile, the routed top and the whole block
 
 SHELL := /bin/bash
 BUILD_DIR ?= build
@@ -14,7 +14,8 @@ POWER_JOBS ?= 4
 # Simulation uses Verilator, as the sign-off bench check does.
 POWER_ENV = FLOW_HOME=$(FLOW_HOME) POWER_JOBS=$(POWER_JOBS) POWER_LIBS="$(strip $(KIT_TYPICAL_LIBS))"
 
-.PHONY: power-compare power-compare-selftest power-compare-top power-compare-top-selftest
+.PHONY: power-compare power-compare-selftest power-compare-top power-compare-top-selftest \
+  power-compare-block power-compare-block-selftest virus-activity
 
 power-compare:
 	mkdir -p $(POWER)
@@ -48,3 +49,27 @@ power-compare-top:
 power-compare-top-selftest:
 	$(POWER_TOP_ENV) scripts/power_compare.sh --selftest --level top $(POWER_TOP)/work \
 	  $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TOP_SDC)
+
+# The whole block: each tile on the routed tile netlist with the activity of
+# its own port, and the top's own cells as in power-compare-top
+POWER_BLOCK := $(POWER)/block
+POWER_BLOCK_INPUTS = $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TOP_SDC)
+POWER_BLOCK_ENV = FLOW_HOME=$(FLOW_HOME) POWER_JOBS=$(POWER_JOBS) \
+  POWER_LIBS="$(strip $(KIT_TYPICAL_LIBS))" POWER_LEFS="$(strip $(KIT_LEFS))" \
+  POWER_TILE_LIB=$(POWER_TILE_VIEWS)/carvel_tile_typical.lib POWER_TILE_LEF=$(POWER_TILE_VIEWS)/carvel_tile.lef
+
+power-compare-block:
+	mkdir -p $(POWER_BLOCK)
+	set -o pipefail; $(POWER_BLOCK_ENV) scripts/power_block.sh $(POWER_BLOCK)/work \
+	  $(POWER_BLOCK_INPUTS) | tee $(POWER_BLOCK)/compare.log
+
+# Needs the results of power-compare-block
+power-compare-block-selftest:
+	$(POWER_BLOCK_ENV) scripts/power_block.sh --selftest $(POWER_BLOCK)/work $(POWER_BLOCK_INPUTS)
+
+# Activity of the virus run over its window on the routed block, for the
+# power grid analysis: one VCD for the top and one for each tile
+VIRUS := $(BUILD_DIR)/virus
+
+virus-activity: tile-views
+	$(POWER_BLOCK_ENV) scripts/power_block.sh --activity $(VIRUS) $(POWER_BLOCK)/work $(POWER_BLOCK_INPUTS)

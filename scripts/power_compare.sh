@@ -1,19 +1,21 @@
 #!/bin/bash
-# Power of every bench run, on the routed tile of port 0 or the routed top
-# Usage: power_compare.sh [--selftest] [--level tile|top] WORK NETLIST SPEF SDC [RUN_LIST]
+# Power of every bench run, on one routed tile (port 0 unless told) or the routed top
+# Usage: power_compare.sh [--selftest] [--level tile|top] [--instance u_tile_N] WORK NETLIST SPEF SDC [RUN_LIST]
 set -euo pipefail
 
 selftest=0
 level=tile
+instance=u_tile_0
 while [ $# -gt 0 ]; do
   case $1 in
     --selftest) selftest=1; shift ;;
     --level) level=${2:-}; shift 2 ;;
+    --instance) instance=${2:-}; shift 2 ;;
     *) break ;;
   esac
 done
 if [ $# -lt 4 ]; then
-  echo "Usage: power_compare.sh [--selftest] [--level tile|top] WORK NETLIST SPEF SDC [RUN_LIST]"
+  echo "Usage: power_compare.sh [--selftest] [--level tile|top] [--instance u_tile_N] WORK NETLIST SPEF SDC [RUN_LIST]"
   exit 1
 fi
 work=$(realpath -m "$1")
@@ -30,11 +32,16 @@ min_annotated=90
 # Levels
 # At the top the tiles stay RTL in the simulation and are left out of the
 # power, so the figures cover the strip's own cells alone.
+if [[ ! $instance =~ ^u_tile_[0-7]$ ]]; then
+  echo "Error: unknown tile instance '$instance' (u_tile_0 to u_tile_7)"
+  exit 1
+fi
 case $level in
   tile)
     design=carvel_tile
-    scope=TOP/carvel_tb/dut/u_tile_0
-    kept_scopes="TOP|carvel_tb|dut|u_tile_0"
+    scope=TOP/carvel_tb/dut/$instance
+    kept_scopes="TOP|carvel_tb|dut|$instance"
+    reset=TOP.carvel_tb.dut.$instance.rst_n
     exclude=""
     excluded_cells=0
     ;;
@@ -42,6 +49,7 @@ case $level in
     design=carvel_top
     scope=TOP/carvel_tb/dut
     kept_scopes="TOP|carvel_tb|dut"
+    reset=TOP.carvel_tb.dut.u_tile_0.rst_n
     exclude="u_tile_*"
     excluded_cells=8
     ;;
@@ -92,13 +100,13 @@ if [ "$selftest" = 1 ]; then
   swapped=0
   missing=0
   sparse=0
-  POWER_SIMULATE=0 POWER_JOBS=2 "$0" --level "$level" "$cases/swapped" "$netlist" "$spef" "$sdc" "$cases/swapped/runs.txt" \
+  POWER_SIMULATE=0 POWER_JOBS=2 "$0" --level "$level" --instance "$instance" "$cases/swapped" "$netlist" "$spef" "$sdc" "$cases/swapped/runs.txt" \
     > "$cases/swapped.log" 2>&1 &
   swapped_job=$!
-  POWER_SIMULATE=0 POWER_JOBS=1 "$0" --level "$level" "$cases/missing" "$netlist" "$spef" "$sdc" "$cases/missing/runs.txt" \
+  POWER_SIMULATE=0 POWER_JOBS=1 "$0" --level "$level" --instance "$instance" "$cases/missing" "$netlist" "$spef" "$sdc" "$cases/missing/runs.txt" \
     > "$cases/missing.log" 2>&1 &
   missing_job=$!
-  POWER_SIMULATE=0 POWER_JOBS=1 "$0" --level "$level" "$cases/sparse" "$netlist" "$spef" "$sdc" "$cases/sparse/runs.txt" \
+  POWER_SIMULATE=0 POWER_JOBS=1 "$0" --level "$level" --instance "$instance" "$cases/sparse" "$netlist" "$spef" "$sdc" "$cases/sparse/runs.txt" \
     > "$cases/sparse.log" 2>&1 &
   sparse_job=$!
   wait "$swapped_job" || swapped=$?
@@ -205,7 +213,7 @@ throttle() {
 # One bench run with the level's activity recorded
 # The virus run goes twice: the first pass finds the window that it prints,
 # and the second records only that window. Every other run is recorded from
-# the release of the reset of tile 0 to its end.
+# the release of the reset of the routed tile (tile 0 at the top) to its end.
 simulate() {
   local plusargs=$1 dir=$2
   local -a window=()
@@ -223,7 +231,7 @@ simulate() {
     window=(+power_from_ns="$start" +power_to_ns="$end")
   fi
   (cd "$root" && timeout 1800 "$binary" $plusargs +period_ns=0.943 +power_vcd="$dir/activity.vcd" \
-    +power_scope="${scope//\//.}" +power_reset=TOP.carvel_tb.dut.u_tile_0.rst_n "${window[@]}") \
+    +power_scope="${scope//\//.}" +power_reset="$reset" "${window[@]}") \
     > "$dir/sim.log" 2>&1 || true
   if ! tail -n 20 "$dir/sim.log" | grep -q "^BENCH PASS"; then
     echo "bench run did not pass on the routed $level" > "$dir/error.txt"
@@ -241,11 +249,16 @@ if [ "${POWER_SIMULATE:-1}" = 1 ]; then
   # names are unchanged.
   sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$work/sim/netlist_rvt.v"
   if [ "$level" = tile ]; then
-    # The routed tile takes its own module name, so that u_tile_0 alone runs
-    # on gates while the other seven tiles stay RTL.
+    # The routed tile takes its own module name, so that one tile alone runs
+    # on gates while the other seven stay RTL.
     sed -i -E 's/^module carvel_tile \(/module carvel_tile_routed (/' "$work/sim/netlist_rvt.v"
-    sed -E 's/^(\s*)carvel_tile u_tile_0 \(/\1carvel_tile_routed u_tile_0 (/' \
-      "$root/rtl/top/carvel_top.sv" > "$work/sim/carvel_top.sv"
+    sed -E "s/^(\\s*)carvel_tile $instance \\(/\\1carvel_tile_routed $instance (/" \
+      "$root/rtl/top/carvel_top.sv" > "$work/sim/carvel_top.sv.new"
+    if cmp -s "$work/sim/carvel_top.sv.new" "$work/sim/carvel_top.sv"; then
+      rm "$work/sim/carvel_top.sv.new"
+    else
+      mv "$work/sim/carvel_top.sv.new" "$work/sim/carvel_top.sv"
+    fi
     for file in "$work/sim/netlist_rvt.v" "$work/sim/carvel_top.sv"; do
       if ! grep -q "carvel_tile_routed" "$file"; then
         echo "Error: could not rename the routed tile in $file"
@@ -306,7 +319,8 @@ PY
 
   # Build, once for all runs
   binary=$work/sim/obj/bench
-  newer=$(find "$netlist" "$here/power_compare.cpp" "$work/sim/visible.vlt" "$root/rtl" "$root/tb" "$root/model" \
+  newer=$(find "$netlist" "$here/power_compare.cpp" "$work/sim/visible.vlt" "$work/sim/carvel_top.sv" \
+    "$root/rtl" "$root/tb" "$root/model" \
     -newer "$binary" 2>/dev/null | head -1 || true)
   if [ ! -x "$binary" ] || [ -n "$newer" ]; then
     (cd "$root" && verilator --cc --exe --build -j "$jobs" --timing --timescale 1ns/1ps \
