@@ -174,8 +174,9 @@ Second round
 Changes after the review
 ------------------------
 
-Three changes to the plan were made during the trial netlist, C4 after the
-first four-state reset runs and C5 after the first routed top. Each was read against the failing cases
+Changes to the plan were made during the trial netlist, C4 after the
+first four-state reset runs, C5 after the first routed top and C6 in the
+closing runs. Each was read against the failing cases
 above and against the requirements, and none reopens a finding.
 
 .. list-table::
@@ -244,3 +245,15 @@ above and against the requirements, and none reopens a finding.
        flip-flops once, and a lockup latch still stands where it leaves
        each tile.
      - shift simulation of the routed top; top sign-off run
+   * - C6
+     - Each stream input has a hold delay cell as its buffer in the top and
+       a larger one as the tile's own buffer, in place of a plain buffer in
+       each and hold buffers in the top behind them. The tile's stream
+       budgets become 595 ps in and 630 ps out, from what the top was
+       measured to spend before and after the tile's pins at SS (runs T12
+       and P20).
+     - None. The port budgets of the top are unchanged, every stream port
+       still has a buffer in the top, and the tile's input register sees
+       the same data later by the delay only.
+     - tile and top sign-off runs (T12, P20); flat timing of the routed
+       block

@@ -282,33 +282,37 @@ and grew 6.4% (run T4), so the outline adds that.
    * - step
      - figure
      - plan estimate
-   * - synthesized cells, flip-flops (run T1)
-     - 29,633, 7,037
+   * - synthesized cells, flip-flops (run T12)
+     - 29,460, 7,037
      - 26,000, 5,300
    * - synthesized area
-     - 4,494 um2
+     - 4,495 um2
      -
    * - with scan flip-flops
-     - 5,007 um2
+     - 5,008 um2
      -
    * - with 6.4% growth
-     - 5,327 um2
+     - 5,329 um2
      - about 4,500 um2
    * - core at 52%
-     - 71.6 by 143.1 um
+     - 71.6 by 143.6 um
      - 66 by 131 um
    * - die
-     - 72.7 by 145.3 um
+     - 72.7 by 145.8 um (10,597 um2, goal at most 10,600)
      -
-   * - routed utilization (run T7)
-     - 52.1%
+   * - routed utilization (run T12)
+     - 51.3%
      - 52%
 
 The tile has about a third more flip-flops than the plan's estimate, most of
 them in the assembler's two registered output words (1,024), the output queue
 (2,115 with the head) and the per-lane counts that travel with stage 3. The
 first outline assumed 15% of growth and routed at 48.0% (run T4). The outline
-above routed at 52.1% and met timing with 90 ps to spare at SS (run T7).
+from 6.4% routed at 52.1% and met timing with 90 ps to spare at SS (run T7).
+The hold delay cells at the stream inputs (run T12) took 780 of the tile's
+hold buffers, so the signed-off tile routes at 51.3%, and its outline came
+out two rows taller than T7's because the netlist grew by 1.4 um2. The die
+is then 3 um2 under the outline goal.
 
 Inside the tile the units lie in horizontal bands in pipeline order from south
 to north: input register and locator, mask generator, prefix count, byte
@@ -319,7 +323,7 @@ slack, against a placement without them.
 Die
 ~~~
 
-.. list-table:: Top floorplan (run P9)
+.. list-table:: Top floorplan (run P20)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -327,7 +331,7 @@ Die
      - figure
      - limit or plan
    * - die
-     - 624.2 by 163.6 um
+     - 624.2 by 164.2 um (102,480 um2, goal at most 102,500)
      - about 570 by 145 um in the plan
    * - channels between tiles
      - 5.1 um
@@ -344,7 +348,9 @@ Die
 
 The die follows the measured tile, so it is 10% wider and 13% taller than the
 plan's estimate. The band above the tiles holds the buffers of the stream
-outputs, which every port needs in front of its pin. Each port's counters and
+outputs, and the free rows of the strip between the corner region and the
+port regions hold the delay cells of the stream inputs, each in line with
+its pin (see Port budgets). Each port's counters and
 configuration are placed in a region of the strip below its tile, filled to
 half its area during global placement. The AXI slave, the divider and the
 reset synchronizers take the west end of the strip, beside ``clk_core`` at the
@@ -358,6 +364,101 @@ short at SS. With 48 rows and regions at 50%, global routing leaves about 150
 edges over their adjusted capacity, all with free tracks, and the paths meet
 timing (runs P7 to P9).
 
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimate 26,000 instances a tile and 11,000 at the top,
+about 219,000 placed in all. The signed-off layouts have 32,854 a tile and
+34,609 at the top, 297,441 in all (runs T12 and P20), taps, fill and decap
+aside. The tables give each cause. ``FIFO_DEPTH`` stays at 3, which the
+queue derivation needs, and no logic was cut or added to move the count.
+``make check-instances`` holds each level to these counts within 2% and
+prints the estimate beside them, so that later growth is seen.
+
+.. list-table:: Tile instances (run T12)
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - cause
+     - count
+     - against the estimate
+   * - flip-flops
+     - 7,037
+     - 5,300 in the estimate. Output queue 2,115 (three entries of a word
+       and its flags behind the head), assembler 1,562 (two registered
+       output words and the residue), prefix count 975 (the lane counts that
+       travel with stage 3), mask generator 659, locator 641, input register
+       545, shifter 540
+   * - logic from synthesis, clock gates and ties
+     - 22,041
+     - about 20,700, the rest of the estimate
+   * - port buffers
+     - 1,104
+     - 526 of them are hold delay cells at the stream inputs; 16 buffer the
+       scan chains' ends
+   * - hold buffers
+     - 678
+     - mostly on the shift paths between flip-flops
+   * - repair buffers and resized cells
+     - 1,488
+     -
+   * - clock tree
+     - 506
+     -
+   * - total
+     - 32,854
+     - 26,000
+
+.. list-table:: Top instances (run P20)
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - cause
+     - count
+     - note
+   * - flip-flops
+     - 3,309
+     - 3,192 in the eight ports' counters and configuration, 99 in the AXI
+       slave, 18 in the divider and reset synchronizers
+   * - logic from synthesis, clock gates and ties
+     - 10,651
+     -
+   * - port buffers
+     - 8,494
+     - 4,216 hold delay cells at the stream inputs, 4,176 buffers at the
+       stream outputs, 102 at the other ports
+   * - hold buffers
+     - 7,599
+     - 3,450 in front of the tiles' stream inputs, 2,148 behind their
+       stream outputs (the shift mode's mean arrival asks for most of
+       these), about 1,200 at the strip's registers and 715 on the scan hops
+   * - repair buffers and resized cells
+     - 3,896
+     -
+   * - clock tree
+     - 530
+     -
+   * - clock trunk
+     - 66
+     - the buffers and repeaters of the trunk along the strip
+   * - lockup latches
+     - 64
+     - eight chains leave each of eight tiles
+   * - total
+     - 34,609
+     - 11,000
+
+The estimate counted the datapath's logic well but had a fifth fewer
+flip-flops and no allowance for the cells that timing adds at this clock.
+The top's own logic is about 14,000 cells, near its estimate. Its count is
+set by the 8,392 stream pins, each of which needs a cell in the top because
+sign-off reads the tiles by their timing models, and by the hold delay that
+the stream needs at FF where the trunk reaches the tiles' registers later
+than the mean arrival that the port budgets count from. Up to run P9 each
+stream bit had a plain buffer in the top and one in the tile, and the top
+added hold buffers behind its own, 308,130 instances in all (runs T7 and P9,
+``runs/top_stream_buffers.rst``).
+
 Port budgets
 ------------
 
@@ -369,10 +470,19 @@ matches the mean latency of these registers, within the skew that sign-off
 allows at port registers. The integration notes state the figure once the
 tree is built.
 
-The tile's budgets are the top's plus what the top adds between its pins and
-the tile's: a port buffer and about 10 um of wire in the strip. Paths between
-the strip's registers and the tile have a whole ``clk_core`` period, because
-every ``clk_cfg`` edge is a ``clk_core`` edge.
+The tile's budgets are the top's plus what the top spends between its pins
+and the tile's, measured on the routed top at SS over every stream bit. Each
+stream pin has one buffer inside the tile and one cell in the top, because
+sign-off reads the tile by its timing model and wants a buffer between every
+top port and the tile pin behind it. On the way in, the top's cell is a
+small hold delay cell, since at FF the trunk reaches the tiles' input
+registers later than the mean arrival that the budget counts from, and the
+bits need hold delay there anyway. The tile's own buffer on every stream
+input but ``in_valid`` is a larger hold delay cell, which gives most of that
+delay once in each tile (record of runs T8 to T11). What the top spends is
+therefore mostly hold delay, which is slow at SS. Paths between the strip's
+registers and the tile have a whole ``clk_core`` period, because every
+``clk_cfg`` edge is a ``clk_core`` edge.
 
 .. list-table:: Tile port budgets (ps, maximum delay; every minimum is 0)
    :header-rows: 1
@@ -382,13 +492,16 @@ every ``clk_cfg`` edge is a ``clk_core`` edge.
      - budget
      - derivation
    * - ``in_*``
-     - 470 in
-     - 425 at the die pin, plus 45 for the port buffer and the strip wire
-       (measured at SS)
+     - 595 in
+     - 425 at the die pin, plus 170 for the driver, the top's delay cell,
+       the strip wire and the top's hold buffers in front of some bits
+       (at most 136.5 ps at SS in run P20, 85.0 ps on average)
    * - ``out_*``
-     - 530 out
-     - 470 at the die pin, plus 60 for the wire and the port buffer on its
-       10 fF load
+     - 630 out
+     - 470 at the die pin, plus 160 for the wire, the top's port buffer on
+       its 10 fF load and the top's hold buffers behind some bits, which the
+       shift mode's mean arrival asks for (at most 141.7 ps at SS in run
+       P20, 63.0 ps on average)
    * - ``cfg_*``, ``rst_n``
      - 250 in
      - 90 of clock to output in the strip, 60 of wire and buffer, 100 of
@@ -414,18 +527,32 @@ times shift at 10 ns. At the top the copy also holds the AXI inputs to the
 hold requirement of the shift mode, in which the slave's registers take
 ``clk_core`` late through the divider's open gate.
 
-Before routing, the estimates read hold at the tiles' stream inputs about
-25 ps worse than extraction does, because they put the trunk later at the
-tiles' pins than at the strip's registers and the tiles' hold arcs higher.
-Repair then added some 9,000 buffers there that sign-off does not need (run
-P3), so up to routing the top's copy counts the stream inputs 25 ps later for
-hold. After routing, the top is repaired on extracted wires from the real
+Before routing, the top's copy counts the stream inputs 25 ps later for
+hold, which leaves their hold delay to the repair after routing. The 4,216
+stream inputs have nearly the same slack in each tile, so the repair before
+routing, which aims 8 ps above zero on estimated wires, buffered most of
+them, and without the allowance the top ended with 1,722 more hold buffers
+(runs P15 and P16). The estimates themselves read hold at these inputs
+within 1 ps of sign-off at global route (run P9, ``runs/top_correlation.rst``),
+so the allowance corrects no model.
+
+After routing, the top is repaired on extracted wires from the real
 constraints, first in a functional session and then in a shift session,
 whose mean clock arrival differs. Both sessions route the nets that they
-change and take back a round that makes timing worse. Setup repair aims
-30 ps above zero at the top, because the layout's timing read the tiles'
-event paths into the counters' clock gates 20 to 25 ps better than sign-off
-did.
+change and take back a round that makes timing worse. The shift session
+repairs no slew or capacitance. Its repair of them used to buffer the tiles'
+event outputs, whose setup it times only at 10 ns, and took 17 ps from the
+event paths into the counters' clock gates (run P9), which the functional
+session had closed.
+
+The margins of the repair follow the measured difference between the
+layout's timing and sign-off's on the same routed database (run P9). On
+extracted wires the layout reads setup at most 5.1 ps better than sign-off,
+at the stream inputs, where it counts the port budgets from a reference
+register 7 ps early, so setup repair aims 6 ps above zero. Hold repair after
+routing aims 5 ps above zero. The largest difference seen on hold was 6.2 ps,
+on a tile's configuration input with 19.4 ps to spare at sign-off; at the
+stream inputs the layout reads hold 0.7 to 6.4 ps worse than sign-off.
 
 Sign-off times the top with the tiles as their Liberty models. ``make
 flat-timing`` times the flat layout in both modes at every corner and splits
@@ -493,12 +620,22 @@ there to signals. The tile's supply pins are its M6 straps. The top's M7 over
 the tiles carries only straps (0.544 um every 2.56 um), and M8 and M9 are
 nearly solid (1.6 um every 5.2 um).
 
+The block's supply pins are the pieces of the M9 straps under the bumps'
+pads and nothing else. The grid builder also gives every strap that reaches
+the die's edge a pin there, which would feed the grid from the edges, where
+the chip has no supply, so the flow removes those pins (up to run P9 they
+stood, and sign-off's drop of the top was fed over them too).
+
 The top grid was sized by an estimate before the floorplan was settled (run
 P0, recorded in runs/): at 2.7 W/mm2 of virus power spread over the die it
 drops 0.40% when fed at the bump pins and 0.62% when fed at the 16 um pads,
 against the top's 1.6%. These figures are estimates, since the power is spread
-evenly and not taken from a simulation. The routed tile drops 0.405% (2.83 mV)
-at the power of the virus run, 25.3 mW a tile, against its 0.8% (run T7).
+evenly and not taken from a simulation. At the power of the virus run the
+routed tile drops 0.380% (2.66 mV, 25.1 mW a tile) against its 0.8% (run
+T12), and the top with its tiles 0.888% (6.22 mV, 214.7 mW) against its
+1.6% (run P20), fed at its bumps alone. The two drops add, so at 1.25 times
+the virus power the block drops at most 1.57% (11.0 mV) against 3%
+(``runs/ir_maps.rst``).
 
 Test
 ----

@@ -1,16 +1,14 @@
-Static IR maps and grid current (R1)
-====================================
+Static IR maps and grid current (T12, P20)
+==========================================
 
 The sign-off command leaves the node voltages and resistor currents of its
 static IR run in the ``ir`` folder of each level's run. The figures below
-come from the run folders of the release rehearsal R1
-(``build/signoff/carvel_tile`` and ``build/signoff/carvel_top``), whose
-layouts came out as tile run T7 and top run P9. Both runs are at the power
-of the virus run, 25.3 mW for the tile and 217.0 mW for the top with its
-tiles. The final sign-off runs will write the same files, and their figures
-will replace these. Every figure and picture here is made again by::
+come from the release runs of the signed-off layouts, tile run T12 and top
+run P20 (``closing_signoff.rst``), at the power of the virus run, 25.1 mW
+for the tile and 214.7 mW for the top with its tiles. Every figure and
+picture here is made again by::
 
-    make ir-maps grid-current IR_TILE_RUN="T7 (R1)" IR_TOP_RUN="P9 (R1)"
+    make ir-maps grid-current IR_TILE_RUN=T12 IR_TOP_RUN=P20
 
 which writes the four maps to ``runs/`` and the tables to
 ``build/ir_report``. ``IR_TILE`` and ``IR_TOP`` name other run folders.
@@ -29,8 +27,11 @@ wrong side. The edges between bands come out within one row of the fences
 that the floorplan step printed. The top's run has one node for each tile, in its middle, so each tile is
 drawn hatched in the colour of that node. Feeds are those of the run's IR
 script. In the tile they are its 34 M6 pin straps of each rail. In the top
-they are the M9 strap pieces under the pads (20 for VDD, 19 for VSS) and
-the ends of the M9 straps on the north and south edges.
+they are the M9 strap pieces under the pads (20 for VDD, 19 for VSS). Up to
+run P9 the top also had supply pins at the ends of its M7 to M9 straps on
+the north and south edges, which fed the grid from places where the chip
+has no supply. The flow now removes them, and the top's worst drop rose
+from 0.595% to 0.888%.
 
 .. list-table:: Maps
    :header-rows: 1
@@ -48,7 +49,7 @@ the ends of the M9 straps on the north and south edges.
 Drop at virus power
 -------------------
 
-.. list-table:: Worst node of each level and rail (tile T7, top P9, R1 layouts)
+.. list-table:: Worst node of each level and rail (T12, P20)
    :header-rows: 1
    :widths: 12 18 16 26 28
 
@@ -58,38 +59,33 @@ Drop at virus power
      - node
      - under it
    * - tile, VDD
-     - 2.52 mV (0.360%)
-     - 46.79, 143.91
-     - ``output799``
-     - port buffer rows on the north edge, above the output queue band
+     - 2.58 mV (0.369%)
+     - 14.90, 63.45
+     - ``u_assembler._08493_``
+     - the assembler band, near its south edge
    * - tile, VSS
-     - 2.83 mV (0.405%)
-     - 41.61, 143.64
-     - ``output759``
+     - 2.66 mV (0.380%)
+     - 52.30, 144.18
+     - ``output850``
      - port buffer rows on the north edge, above the output queue band
    * - top, VDD
-     - 4.16 mV (0.595%)
-     - 1.67, 4.59
-     - ``clock_divider_delay_0_buffer``
-     - west end of the strip at the south-west corner, among cells of
-       ``u_port_0``, ``u_slave`` and ``u_clock_reset``
+     - 6.22 mV (0.888%)
+     - 352.51, 13.23
+     - ``clock_strip_4_buffer``
+     - top row of the strip under ``u_tile_4``, at the trunk's tap for the
+       strip, half way between two rows of pads
    * - top, VSS
-     - 3.73 mV (0.532%)
-     - 430.92, 12.96
-     - ``clock_strip_5_delay_2_buffer``
-     - strip below ``u_tile_5``, in the region of ``u_port_5``
+     - 5.98 mV (0.854%)
+     - 21.20, 162.00
+     - ``output4684``
+     - the band above ``u_tile_0``, among the stream output buffers, north
+       of the last row of pads
 
-In the tile both rails drop most in the four free rows along the north
-edge, where the output port buffers stand. The rows just below them reach
-at most 0.91 mV. Away from that edge the worst node is a clock leaf buffer
-of the byte shifter (at 41.26, 61.83 um), with 2.40 mV on VDD and 2.54 mV
-on VSS, in the bright row at the top of the shifter band in the maps.
-
-In the top the worst nodes lie in the strip, which is 13 um high and lies
-south of the first row of pads. The tiles' own nodes in the top run read
-2.18 to 3.79 mV on VDD and 2.42 to 3.69 mV on VSS, and the band above the
-tiles reads up to 3.19 mV and 3.29 mV. Each level stays within its share
-of the budget, 0.8% for the tile and 1.6% for the top.
+In the top the worst nodes lie in the strip and in the band above the
+tiles, both narrow and on the die's long edges, outside the three rows of
+pads at 31.8, 81.8 and 131.8 um. The tiles' own nodes in the top run read
+2.47 to 4.73 mV on VDD. Each level stays within its share of the budget,
+0.8% for the tile and 1.6% for the top.
 
 Both levels together
 --------------------
@@ -109,22 +105,20 @@ node, both at virus power, and multiply the sum by 1.25. The limit is 3% of
      - sum at 1.25 times (mV)
      - limit (mV)
    * - VDD
-     - 2.52
-     - 4.16
-     - 6.69
-     - 8.36
+     - 2.58
+     - 6.22
+     - 8.80
+     - 11.00
      - 21.0
    * - VSS
-     - 2.83
-     - 3.73
-     - 6.56
-     - 8.20
+     - 2.66
+     - 5.98
+     - 8.64
+     - 10.80
      - 21.0
 
-The sum is an upper bound, because the top's worst node lies in the strip,
-where no tile drop adds to it. The top's sign-off record adds the worst
-rail of each level instead (4.16 mV and 2.83 mV), which gives 8.74 mV at
-1.25 times, or 1.25% of 0.7 V, also within the limit.
+The sum, 11.0 mV or 1.57% of 0.7 V, is an upper bound, because the top's
+worst nodes lie in the strip and the band, where no tile drop adds to them.
 
 Grid current
 ------------
@@ -138,180 +132,210 @@ tile abstract's M6 pin. The tables give the peak of each layer and the peak
 of current over width. The kit's technology LEF gives no current density
 limit, so none is judged.
 
-.. list-table:: Peak grid current of the tile under the virus (T7, R1)
+
+.. list-table:: Peak grid current of carvel_tile under the virus, run T12
    :header-rows: 1
 
    * - layer
      - kind
      - width (um)
      - VDD peak (mA)
-     - VDD per width (mA/um)
+     - VDD peak per width (mA/um)
      - VSS peak (mA)
-     - VSS per width (mA/um)
+     - VSS peak per width (mA/um)
    * - M1
      - rail
      - 0.018
-     - 0.015
-     - 0.813
      - 0.014
-     - 0.789
+     - 0.788
+     - 0.014
+     - 0.791
    * - V1
      - via
      -
-     - 0.024
+     - 0.022
      -
-     - 0.021
+     - 0.023
      -
    * - M2
      - rail
      - 0.018
      - 0.022
      - 1.220
-     - 0.022
-     - 1.213
-   * - V2, V3, V4
-     - via stack
+     - 0.024
+     - 1.332
+   * - V2
+     - via
      -
-     - 0.061
+     - 0.063
      -
-     - 0.071
+     - 0.068
+     -
+   * - V3
+     - via
+     -
+     - 0.063
+     -
+     - 0.068
+     -
+   * - V4
+     - via
+     -
+     - 0.063
+     -
+     - 0.068
      -
    * - M5
      - strap
      - 0.12
-     - 0.124
-     - 1.037
-     - 0.119
-     - 0.994
+     - 0.116
+     - 0.970
+     - 0.112
+     - 0.930
    * - V5
      - via
      -
-     - 0.214
+     - 0.196
      -
-     - 0.216
+     - 0.201
      -
    * - M6
-     - pin strap
+     - strap
      - 0.288
      - 0.000
      - 0.000
      - 0.000
      - 0.000
 
-.. list-table:: Peak grid current of the top under the virus (P9, R1)
+
+.. list-table:: Peak grid current of carvel_top under the virus, run P20
    :header-rows: 1
 
    * - layer
      - kind
      - width (um)
      - VDD peak (mA)
-     - VDD per width (mA/um)
+     - VDD peak per width (mA/um)
      - VSS peak (mA)
-     - VSS per width (mA/um)
+     - VSS peak per width (mA/um)
    * - M1
      - rail
      - 0.018
-     - 0.016
-     - 0.864
-     - 0.013
-     - 0.719
+     - 0.018
+     - 0.997
+     - 0.014
+     - 0.764
    * - V1
      - via
      -
-     - 0.025
+     - 0.024
      -
-     - 0.022
+     - 0.027
      -
    * - M2
      - rail
      - 0.018
-     - 0.025
-     - 1.381
-     - 0.021
-     - 1.192
-   * - V2, V3, V4
-     - via stack
+     - 0.027
+     - 1.518
+     - 0.023
+     - 1.264
+   * - V2
+     - via
      -
-     - 0.068
+     - 0.069
+     -
+     - 0.064
+     -
+   * - V3
+     - via
+     -
+     - 0.069
+     -
+     - 0.064
+     -
+   * - V4
+     - via
+     -
+     - 0.069
      -
      - 0.064
      -
    * - M5
      - strap
      - 0.12
-     - 0.102
-     - 0.851
-     - 0.091
-     - 0.761
+     - 0.109
+     - 0.907
+     - 0.107
+     - 0.891
    * - V5
      - via
      -
-     - 0.168
+     - 0.157
      -
-     - 0.147
+     - 0.148
      -
    * - M6
      - strap and tile pin
      - 0.288
-     - 1.906
-     - 6.618
-     - 2.099
-     - 7.288
+     - 2.148
+     - 7.458
+     - 2.498
+     - 8.674
    * - V6
      - via
      -
-     - 1.712
+     - 1.949
      -
-     - 2.153
+     - 2.366
      -
    * - M7
      - strap
      - 0.544
-     - 1.263
-     - 2.322
-     - 1.270
-     - 2.335
+     - 1.465
+     - 2.693
+     - 1.239
+     - 2.278
    * - V7
      - via
      -
-     - 0.649
+     - 0.797
      -
-     - 0.904
+     - 0.906
      -
    * - M8
      - strap
      - 1.6
-     - 2.507
-     - 1.567
-     - 1.692
-     - 1.057
+     - 3.275
+     - 2.047
+     - 2.114
+     - 1.321
    * - V8
      - via
      -
-     - 1.022
+     - 0.642
      -
-     - 0.804
+     - 1.178
      -
    * - M9
      - strap
      - 1.6
-     - 3.247
-     - 2.029
-     - 2.503
-     - 1.564
+     - 3.818
+     - 2.386
+     - 1.994
+     - 1.246
 
 The tile's M6 straps carry no current, because they are its pins and its
 run holds them at the supply over their whole length. Its largest current
 is in the V5 vias under them. In the top run each tile draws its current
-along its M6 pins to the middle of the tile. The M6 peaks lie at 117.70 um
-and 506.50 um, the middles of ``u_tile_1`` and ``u_tile_6``. The top's M6
+along its M6 pins to the middle of the tile. The M6 peaks lie at 117.7 um
+and 506.0 um, the middles of ``u_tile_1`` and ``u_tile_6``. The top's M6
 and V6 figures therefore describe the tile's abstract and not its grid.
 
 The solver also links nodes that lie off the centre line of one 1.6 um
-strap, so 21,607 of the top's M8 rows and 15,238 of its M9 rows on VDD run
-at a slant. The top's largest current, 3.25 mA on M9, is such a link at the
-north-east corner of the VDD pad that spans 254.12 to 270.12 um in x and
-73.81 to 89.81 um in y, where the current leaves the pad.
+strap, so 21,607 of the top's M8 rows and 14,888 of its M9 rows on VDD run
+at a slant. The top's largest current, 3.82 mA on M9, is such a link at the
+north-east corner of the VDD pad centred at 262.1, 81.8 um, where the
+current leaves the pad.
 
 Checks of the scripts
 ---------------------
@@ -334,13 +358,14 @@ tile's run with cut files was seen to fail each way::
 ``make ir-maps`` on that copy stopped with an error as well. A missing
 file and a ``combine`` without the top's VSS record also gave errors. The
 worst drops found by ``ir_map.py`` are those of the run's logs and of the
-sign-off report (2.52 and 2.83 mV in the tile, 4.16 and 3.73 mV in the top).
+sign-off report. The checks of the scripts were run on a copy of the R1
+tile run.
 
 Not covered
 -----------
 
 * No IR analysis was run here. Every figure is read from the sign-off runs
-  of R1.
+  of T12 and P20.
 * The voltage files hold one node for each instance, so the maps show the
   drop where cells sit, not on the straps between them. Each tile in the
   top is a single node.

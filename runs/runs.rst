@@ -210,9 +210,160 @@ Commits name the RTL and scripts that the run used.
      - as T7 and P9
      - 0
      - 308,130 instances (pending)
+   * - T8
+     - tile
+     - 2ad7b52 + changes
+     - routed; stream budgets 595 and 630 ps
+     - +68.4
+     - 0
+     - +8.1 (FF)
+     -
+     -
+     - 33,922 cells
+   * - T9
+     - tile
+     - 2ad7b52 + changes
+     - routed; delay cells at every stream input
+     - -15.6
+     - -113.6
+     - +7.0 (FF)
+     -
+     -
+     - 32,960 cells
+   * - T10
+     - tile
+     - 2ad7b52 + changes
+     - routed; delay cells at the stream inputs but in_valid, budget 435 ps
+     - +49.5
+     - 0
+     - +7.9 (FF)
+     -
+     -
+     - 32,765 cells
+   * - T11
+     - tile
+     - 2ad7b52 + changes
+     - routed; inputs held against 15 ps early
+     - +34.2
+     - 0
+     - +9.1 (FF)
+     -
+     -
+     - 33,296 cells
+   * - T12
+     - tile
+     - ce7e32b
+     - routed, signed off (see ``closing_signoff.rst``)
+     - +51.3
+     - 0
+     - +9.1 (FF)
+     -
+     - 0
+     - 32,854 cells, 51.3%
+   * - P11
+     - top
+     - 2ad7b52 + changes
+     - sign-off slack and electrical: both fail
+     - -4.9 (sign-off)
+     -
+     -
+     -
+     -
+     - 4,176 output ports without a buffer
+   * - P12
+     - top
+     - 2ad7b52 + changes
+     - sign-off slack and electrical pass
+     - met
+     - 0
+     - +13.0 (FF)
+     -
+     -
+     - 33,438 cells
+   * - P13
+     - top
+     - 2ad7b52 + changes
+     - routed; third functional session
+     - met
+     - 0
+     -
+     -
+     -
+     - 36,958 and 35,199 cells
+   * - P14
+     - top
+     - 2ad7b52 + changes
+     - sign-off slack and electrical pass
+     - met
+     - 0
+     - +10.5 (FF)
+     -
+     -
+     - 33,368 cells
+   * - P15
+     - top
+     - 2ad7b52 + changes
+     - sign-off slack and electrical pass
+     - met
+     - 0
+     - +9.2 (FF)
+     -
+     -
+     - 35,957 cells
+   * - P16
+     - top
+     - 2ad7b52 + changes
+     - routed; no hold allowance
+     - met
+     - 0
+     -
+     -
+     -
+     - 37,646 cells
+   * - P17
+     - top
+     - 2ad7b52 + changes
+     - routed, on T9
+     - met
+     - 0
+     -
+     -
+     -
+     - 37,256 cells
+   * - P18
+     - top
+     - 2ad7b52 + changes
+     - sign-off electrical fails on 3 inputs
+     - met
+     - 0
+     - +5.5 (FF)
+     -
+     -
+     - 35,298 cells
+   * - P19
+     - top
+     - 2ad7b52 + changes
+     - routed, on T11
+     - met
+     - 0
+     -
+     -
+     -
+     - 33,264 cells
+   * - P20
+     - top
+     - ce7e32b
+     - routed, signed off (see ``closing_signoff.rst``)
+     - met
+     - 0
+     - +11.1 (FF)
+     -
+     - 0
+     - 34,609 cells with 8 tiles
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
 ``tile_outline.rst`` (T6, T7), ``top_closure.rst`` (P4 to P9), ``top_signoff.rst`` (P9),
 ``project_checks.rst`` (T7, P9), ``top_power.rst`` (P10),
-``release_signoff.rst`` (R1).
+``release_signoff.rst`` (R1), ``top_correlation.rst`` (P9), ``ir_maps.rst`` (T12, P20),
+``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20), ``block_power.rst`` (T12, P20).
