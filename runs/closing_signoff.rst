@@ -168,3 +168,15 @@ flip-flop nearer their pins, would close it; neither was done.
 
 The IR maps and grid currents of these runs are in ``ir_maps.rst``, and the
 bench power of the whole block in ``block_power.rst``.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=P20`` on the same build wrote 37 files (2.8 GB,
+3 minutes with the virus run's activity) and a manifest that names run P20
+and commit ab44c54, clean. The manifest script stops with an error on a
+folder that lacks a kind of view (a copy with only the bump map and the
+tile's abstract) and on a file of no known kind. The GDS, netlists and SPEF
+stay in the build folder; the tile's abstract and models are also committed
+under ``views/carvel_tile``, and sign-off's ``rebuilt`` check found them
+equal to the ones just built (4 of 4 items).
