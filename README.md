@@ -127,6 +127,10 @@ Open:
 - the queue derivation overstates the occupancy of SC=0 MACsec frames of 89
   to 93 bytes (3 entries where the RTL reaches 2, because it does not model
   the split release); its non-MACsec figures match the RTL;
-- electromigration, dynamic IR drop and crosstalk were not checked
+- electromigration was not checked, because the kit's technology LEF gives
+  no current-density limits (the peak current of each grid layer under the
+  virus is in `runs/ir_maps.rst` for the chip's own check); dynamic IR drop
+  and crosstalk were not checked either, because sign-off's drop check is
+  static and no vector-based or noise analysis was run
   (`doc/integration.rst`, Not checked).
 
