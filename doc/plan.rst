@@ -717,7 +717,11 @@ The RTL is frozen at commit eec8b15, the last change to ``rtl/`` and
 called for no further RTL change: every miss it found was mended in the
 floorplan, the scan stitching, the constraints of the layout or the repair
 steps. A change to the RTL from here on goes through the review table with
-its reason, and both levels are signed off again.
+its reason, and both levels are signed off again. The closing pass (runs T12
+and P20) changed no RTL. It changed the layout's port buffers, the tile's
+stream budgets and the repair margins (review change C6), and the bench
+gained directed bursts in its queue run, which the project's faults for
+findings R1 and R2 need to be caught.
 
 .. include:: queue_bound.rst
 
