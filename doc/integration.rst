@@ -97,7 +97,7 @@ inputs and 470 ps for outputs, each with a minimum of 0.
      - 25.3 ps
      - 23.7 ps
 
-Sign-off's budget helper takes one of the strip's counter registers as the
+Sign-off's ``at_mean_arrival`` procedure takes one of the strip's counter registers as the
 reference at each corner (``u_port_3.u_bytes.high[44]`` at SS,
 ``u_port_3.u_bytes.high[18]`` at TT, ``u_port_4.u_stripped.high[30]`` at
 FF). The MAC cluster and the writers should match its arrival.

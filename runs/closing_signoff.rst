@@ -156,9 +156,9 @@ Flat timing fails at SS in the functional mode on two port paths, from the
 last flip-flops of chains 0 and 1 to ``scan_out[0]`` (-35.7 ps) and
 ``scan_out[1]`` (-18.8 ps). Every path between registers passes, inside the
 tiles (+59.3 ps), between top and tiles and in the top alone. The flat
-session reads the top's constraints on the flat netlist, where the budget
-helper takes a register of ``u_tile_7``'s assembler as the reference of the
-port budgets, while sign-off, which sees the tiles as models, takes one of
+session reads the top's constraints on the flat netlist, where
+``at_mean_arrival`` takes a register of ``u_tile_7``'s assembler as the
+reference of the port budgets, while sign-off, which sees the tiles as models, takes one of
 the strip's counter registers and passes both paths. The two readings of a
 port budget differ by about 40 ps at SS here. Sign-off's reading is the
 specification's, but the flat check is the project's own, so it stands on
