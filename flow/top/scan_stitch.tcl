@@ -107,12 +107,14 @@ foreach name $tiles {
 # Segments
 # Chain j leaves the last tile through its lockup latch, runs through the
 # j-th of eight columns of equal count from west to east, and ends on the
-# scan_out[j] buffer at the west edge. Inside the column it runs up and down
-# lanes 2 to 4 um wide from east to west, over the column's clk_cfg flops
-# first and then its clk_core flops, so that the chain ends on a clk_core
-# flop at the column's west side. A chain that ended on the latch missed
-# scan_out's functional output delay by 185 ps at SS, because the latch
-# passes data only after the falling edge.
+# scan_out[j] buffer. Inside the column it runs up and down lanes 2 to 4 um
+# wide from east to west, over the column's clk_cfg flops first and then its
+# clk_core flops, so that the chain ends on a clk_core flop at the column's
+# west side. A chain that ended on the latch missed scan_out's functional
+# output delay by 185 ps at SS, because the latch passes data only after the
+# falling edge. The scan_out ports stand under the last tile, so a step on
+# the routed database (rechain.tcl) then moves each chain's end to the flop
+# nearest its port.
 set last_tile [lindex $tiles end]
 set base [expr {$count / $chains}]
 set extra [expr {$count % $chains}]

@@ -161,20 +161,24 @@ top-grt: $(TOP_RESULTS)/5_1_grt.def $(TOP)/reports/congestion.txt
 $(eval $(call layout_step,top,5_2_route,$(TOP)/stamps/5_1_grt.sum,,\
   $(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_1_grt.odb))
 
-# Repair on extracted wires and fillers, in place of the flow's filler step
+# Chain ends beside the scan_out ports, then repair on extracted wires and
+# fillers, in place of the flow's filler step
 # The functional session first, then the shift session, which lays fillers.
 # The shift session leaves slew and capacitance to the functional one: its
 # repair of them buffered the tiles' event outputs, whose setup it times only
 # at 10 ns, and took 17 ps from those paths (run P9).
 $(eval $(call content_stamp,$(TOP)/stamps/5_3_fillcell.sum,$(TOP)/stamps/5_2_route.sum \
-  flow/top/eco.tcl flow/top/route_layers.tcl $(ROUTED_REPAIR) $(TOP_ECO_SDC) $(TOP_SHIFT_SDC)))
+  flow/top/rechain.tcl flow/top/eco.tcl flow/top/route_layers.tcl $(ROUTED_REPAIR) $(TOP_ECO_SDC) $(TOP_SHIFT_SDC)))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)/5_2_route.odb
-	rm -f $(TOP_RESULTS)/5_2_eco_func.odb $@
+	rm -f $(TOP_RESULTS)/5_2_rechain.odb $(TOP_RESULTS)/5_2_eco_func.odb $@
 	cp $(TOP_ECO_SDC) $(TOP_RESULTS)/5_2_eco_func.sdc
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_eco_shift.sdc
+	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/rechain.tcl) RUN_LOG_NAME_STEM=5_3_rechain \
+	  ECO_INPUT=5_2_route.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_rechain.odb > /dev/null
+	test -f $(TOP_RESULTS)/5_2_rechain.odb || { tail -20 $(TOP_LOGS)/5_3_rechain.log; exit 1; }
 	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_func \
-	  ECO_INPUT=5_2_route.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_eco_func.odb ECO_FILL=0 ECO_LIMITS=1 > /dev/null
+	  ECO_INPUT=5_2_rechain.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_eco_func.odb ECO_FILL=0 ECO_LIMITS=1 > /dev/null
 	test -f $(TOP_RESULTS)/5_2_eco_func.odb || { tail -20 $(TOP_LOGS)/5_3_eco_func.log; exit 1; }
 	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_shift \
 	  ECO_INPUT=5_2_eco_func.odb ECO_SDC=5_2_eco_shift.sdc ECO_OUTPUT=5_3_fillcell.odb ECO_FILL=1 ECO_LIMITS=0 > /dev/null
