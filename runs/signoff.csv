@@ -24,11 +24,11 @@ carvel_top,core_area_um2,100777
 carvel_top,die_area_um2,102475
 carvel_top,excepted_endpoints,12
 carvel_top,exceptions,8
-carvel_top,hold_slack_ns,0.011086
+carvel_top,hold_slack_ns,0.012324
 carvel_top,max_delays_ns,0.943
 carvel_top,period_ns,0.943
-carvel_top,power_mw,214.705
+carvel_top,power_mw,214.713
 carvel_top,setup_slack_ns,0
 carvel_top,synth_cells,14135
 carvel_top,timed_endpoints,30972
-carvel_top,wire_length_um,328127
+carvel_top,wire_length_um,328236
