@@ -239,12 +239,18 @@ above and against the requirements, and none reopens a finding.
        segment first, ``scan_out`` came from the last tile's lockup latch,
        which passes data only after the falling edge, so the functional
        output delay of 470 ps failed by 185 ps at SS (run P3). Now a
-       ``clk_core`` flip-flop at the west side of the segment drives each
-       ``scan_out``, and the latch feeds the segment's first flip-flop.
+       ``clk_core`` flip-flop drives each ``scan_out``, and the latch feeds
+       the segment's first flip-flop. The flip-flop is the strip's nearest
+       to the port, under the last tile, moved there by a step on the
+       routed database: from the segment's west side, chains 0 and 1
+       missed the output delay in flat timing at SS by 35.7 and 18.8 ps
+       (runs P20 to P22).
      - None. Every chain still crosses from ``clk_cfg`` to ``clk_core``
        flip-flops once, and a lockup latch still stands where it leaves
-       each tile.
-     - shift simulation of the routed top; top sign-off run
+       each tile. The long wire to the port now ends on a flip-flop's scan
+       input, a hop between flip-flops with a whole cycle.
+     - shift simulation of the routed top; top sign-off run; flat timing
+       of the routed block
    * - C6
      - Each stream input has a hold delay cell as its buffer in the top and
        a larger one as the tile's own buffer, in place of a plain buffer in

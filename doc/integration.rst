@@ -5,7 +5,7 @@ These notes are for the chip team that places Carvel-SRE beside the MAC and
 decrypt cluster and the packet-buffer writers. The ports and registers are
 specified in the interface document (Carvel-SRE interface), and the floorplan
 and budgets in the plan (Carvel-SRE plan). Figures come from the signed-off
-layouts of runs T12 (tile) and P20 (top) unless a row names another run.
+layouts of runs T12 (tile) and P22 (top) unless a row names another run.
 
 Placement and pins
 ------------------
@@ -68,7 +68,7 @@ the ``clk_core`` pin matches that mean at each corner, within the skew that
 the block keeps among its port registers. The budgets are then 425 ps for
 inputs and 470 ps for outputs, each with a minimum of 0.
 
-.. list-table:: Clock latency from the ``clk_core`` pin (flat, run P20)
+.. list-table:: Clock latency from the ``clk_core`` pin (flat, run P22)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -77,29 +77,29 @@ inputs and 470 ps for outputs, each with a minimum of 0.
      - TT
      - FF
    * - register that the port budgets count from, early to late arrival
-     - 442 to 509 ps
+     - 443 to 509 ps
      - 345 to 395 ps
-     - 292 to 335 ps
+     - 293 to 335 ps
    * - each tile's registers, latest arrival
      - 513 to 522 ps
      -
      -
    * - latest register, ``clk_core`` (limit 595 ps at SS)
-     - 536.2 ps
-     - 415.3 ps
-     - 353.6 ps
+     - 536.7 ps
+     - 415.7 ps
+     - 353.9 ps
    * - latest register, ``clk_cfg`` (limit 714 ps at SS)
      - 535.6 ps
      - 407.1 ps
-     - 336.6 ps
+     - 336.7 ps
    * - skew over all tiles' registers (limit 100 ps)
-     - 33.8 ps
-     - 25.3 ps
-     - 23.7 ps
+     - 33.9 ps
+     - 25.4 ps
+     - 23.8 ps
 
 Sign-off's ``at_mean_arrival`` procedure takes one of the strip's counter registers as the
-reference at each corner (``u_port_3.u_bytes.high[44]`` at SS,
-``u_port_3.u_bytes.high[18]`` at TT, ``u_port_4.u_stripped.high[30]`` at
+reference at each corner (``u_port_3.u_bytes.high[12]`` at SS,
+``u_port_3.u_bytes.low[5]`` at TT, ``u_port_3.u_dropped.high[20]`` at
 FF). The MAC cluster and the writers should match its arrival.
 
 Resets
@@ -133,7 +133,7 @@ centre of each pad). The static IR drop limit of 3% of 0.7 V at 1.25 times
 the virus power is shared as 0.8% to each tile and 1.6% to the top at virus
 power.
 
-.. list-table:: Static drop at virus power (runs T12 and P20)
+.. list-table:: Static drop at virus power (runs T12 and P22)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -142,7 +142,7 @@ power.
      - top (limit 1.6%)
    * - VDD
      - 0.369% (2.58 mV)
-     - 0.888% (6.22 mV)
+     - 0.889% (6.22 mV)
    * - VSS
      - 0.380% (2.66 mV)
      - 0.854% (5.98 mV)
@@ -159,12 +159,14 @@ Scan
 ----
 
 Eight chains run from ``scan_in[j]`` through chain ``j`` of tiles 0 to 7 and
-then through the top's own segment to ``scan_out[j]``. Each holds 7,445 or
-7,454 flip-flops (59,605 in all: 7,037 in each tile and 3,309 in the top).
+then through the top's own segment to ``scan_out[j]``, ending on a flip-flop
+of the strip beside its port. Chains 0 to 4 hold 7,455 flip-flops, chains 5
+and 6 hold 7,446 and chain 7 holds 7,438 (59,605 in all: 7,037 in each tile
+and 3,309 in the top).
 A lockup latch stands where a chain leaves a tile, 64 in all. In test,
 ``scan_mode`` is 1, which bypasses the divider and clocks every register from
 ``clk_core``, and ``scan_en`` selects shift. Shift is timed at 100 MHz, so
-loading one pattern takes 7,454 cycles, 74.5 us. The kit's scan flip-flops
+loading one pattern takes 7,455 cycles, 74.6 us. The kit's scan flip-flops
 have only an inverting output, so a bit comes out inverted once for each
 flip-flop it passes. ``make shift-sim-top`` passes a pattern through every
 chain of the routed netlist.

@@ -373,7 +373,9 @@ about 219,000 placed in all. The signed-off layouts have 32,854 a tile and
 aside. The tables give each cause. ``FIFO_DEPTH`` stays at 3, which the
 queue derivation needs, and no logic was cut or added to move the count.
 ``make check-instances`` holds each level to these counts within 2% and
-prints the estimate beside them, so that later growth is seen.
+prints the estimate beside them, so that later growth is seen. The top of
+run P22, whose scan chains end beside their ports (see Test), has 34,652,
+43 more than P20, which the repair after that step added.
 
 .. list-table:: Tile instances (run T12)
    :header-rows: 1
@@ -536,8 +538,10 @@ them, and without the allowance the top ended with 1,722 more hold buffers
 within 1 ps of sign-off at global route (run P9, ``runs/top_correlation.rst``),
 so the allowance corrects no model.
 
-After routing, the top is repaired on extracted wires from the real
-constraints, first in a functional session and then in a shift session,
+After routing, a step on the routed database moves each scan chain's end
+beside its ``scan_out`` port (see Test). The top is then repaired on
+extracted wires from the real constraints, first in a functional session
+and then in a shift session,
 whose mean clock arrival differs. Both sessions route the nets that they
 change and take back a round that makes timing worse. The shift session
 repairs no slew or capacitance. Its repair of them used to buffer the tiles'
@@ -646,14 +650,19 @@ scan flip-flops have no asynchronous reset. The flow swaps the flip-flops for
 scan flip-flops after the floorplan and stitches eight chains a tile by
 location after global placement. Each top chain runs through chain ``j`` of
 tiles 0 to 7 and then through the top's own segment, with a lockup latch
-where it leaves a tile. The segment ends on a ``clk_core`` flip-flop at its
-west side, so ``scan_out`` leaves a flip-flop and meets the functional output
-delay, which it could not from a latch (review change C5). The kit's scan
-flip-flops have only an inverting output, so a chain inverts at every stage
-and the shift simulation allows for it. ``make shift-sim-tile`` and ``make
-shift-sim-top`` shift a random pattern through every chain of the routed
-netlists and find each chain's length. The tile's chains hold 879 or 880
-flip-flops, the top's 7,445 or 7,454, and the lengths add up to the 59,605
+where it leaves a tile. Each chain ends on the ``clk_core`` flip-flop of the
+strip nearest its ``scan_out`` port, so ``scan_out`` leaves a flip-flop
+beside its port and meets the functional output delay, which it could not
+from a latch (review change C5). The ports stand under the last tile, while
+the stitch ends each segment at the west side of its column, so a step on
+the routed database moves each chain's end to the flop nearest its port;
+chains that ended up to 587 um away missed the output delay in flat timing
+(run record "Scan chain ends beside the scan_out ports", runs P21 and P22).
+The kit's scan flip-flops have only an inverting output, so a chain inverts
+at every stage and the shift simulation allows for it. ``make
+shift-sim-tile`` and ``make shift-sim-top`` shift a random pattern through
+every chain of the routed netlists and find each chain's length. The tile's chains hold 879 or 880
+flip-flops, the top's 7,438 to 7,455, and the lengths add up to the 59,605
 scan flip-flops of the block.
 
 Verification
@@ -721,7 +730,8 @@ its reason, and both levels are signed off again. The closing pass (runs T12
 and P20) changed no RTL. It changed the layout's port buffers, the tile's
 stream budgets and the repair margins (review change C6), and the bench
 gained directed bursts in its queue run, which the project's faults for
-findings R1 and R2 need to be caught.
+findings R1 and R2 need to be caught. Moving the scan chains' ends beside
+their ports (runs P21 and P22) changed no RTL either.
 
 .. include:: queue_bound.rst
 

@@ -1,5 +1,5 @@
-Static IR maps and grid current (T12, P20)
-==========================================
+Static IR maps and grid current (T12, P20, P22)
+===============================================
 
 The sign-off command leaves the node voltages and resistor currents of its
 static IR run in the ``ir`` folder of each level's run. The figures below
@@ -12,6 +12,14 @@ picture here is made again by::
 
 which writes the four maps to ``runs/`` and the tables to
 ``build/ir_report``. ``IR_TILE`` and ``IR_TOP`` name other run folders.
+
+The top's two maps in ``runs/`` were drawn again from the release run of
+P22, whose scan chains end beside their ports (``chain_ends.rst``), with
+``IR_TOP_RUN=P22``. P22's worst nodes are those of P20 in the table below,
+with 0.889% (6.22 mV) on VDD and 0.854% (5.98 mV) on VSS, and its peak
+currents differ from P20's tables by 0.001 mA/um at most (M1, M2 and M5 on
+VDD) at the tables' precision. The tile's maps came out the same, byte for
+byte.
 
 How the figures are made
 ------------------------
@@ -365,7 +373,7 @@ Not covered
 -----------
 
 * No IR analysis was run here. Every figure is read from the sign-off runs
-  of T12 and P20.
+  of T12, P20 and P22.
 * The voltage files hold one node for each instance, so the maps show the
   drop where cells sit, not on the straps between them. Each tile in the
   top is a single node.

@@ -370,10 +370,31 @@ Commits name the RTL and scripts that the run used.
      -
      - 0
      - 297,441 instances; flat timing fails on two port paths (pending)
+   * - P21
+     - top
+     - 29c5e00 + changes
+     - routed; chain ends chosen in the stitch (see ``chain_ends.rst``), dropped
+     - met
+     - 0
+     -
+     -
+     -
+     - 36,658 cells with 8 tiles, over the plan's 2%
+   * - P22
+     - top
+     - 76ad848
+     - routed, chain ends moved on the routed database, signed off (see ``chain_ends.rst``)
+     - met
+     - 0
+     - +12.3 (FF)
+     -
+     - 0
+     - 34,652 cells with 8 tiles
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
 ``tile_outline.rst`` (T6, T7), ``top_closure.rst`` (P4 to P9), ``top_signoff.rst`` (P9),
 ``project_checks.rst`` (T7, P9), ``top_power.rst`` (P10),
 ``release_signoff.rst`` (R1), ``top_correlation.rst`` (P9), ``ir_maps.rst`` (T12, P20),
-``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20), ``block_power.rst`` (T12, P20), ``release_1_0.rst`` (R2).
+``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20, P22), ``block_power.rst`` (T12, P20, P22), ``release_1_0.rst`` (R2),
+``chain_ends.rst`` (P21, P22).

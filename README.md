@@ -12,7 +12,7 @@ drop under a power virus.
 
 ![The routed top: eight tiles over the strip](runs/top_routed.png)
 
-**Status: both levels give SIGNOFF PASS with the release bars; one project check is open.** The strip tile (run T12) and the top with its eight tiles (run P20) each passed a whole run of the sign-off command with `--release`, in functional and scan shift modes at every corner, with the outline goals and the project's faults in. The project's own checks pass on the same layouts except flat timing, whose reading of the port budgets misses two paths to `scan_out` by up to 35.7 ps at SS that sign-off passes (`signoff/pending`). By the project's rule a level is signed off when sign-off passes and those checks pass, so that row stands open. The RTL is frozen at commit eec8b15. Release 1.0 is described at the end of this file.
+**Status: both levels give SIGNOFF PASS with the release bars, and the project's own checks pass on the same layouts.** The strip tile (run T12) and the top with its eight tiles (run P22) each passed a whole run of the sign-off command with `--release`, in functional and scan shift modes at every corner, with the outline goals and the project's faults in. The project's checks (instances, SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power, IR maps) pass on those layouts, and the pending list is empty. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
 
 ## Targets and results
 
@@ -21,29 +21,30 @@ Flat figures come from the project's scripts on the signed-off layouts.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +59.3 ps; top met, 0 ps only where a lockup latch borrows; at flip-flops and clock gates of the top +11.2 ps (sign-off), +19.5 ps (flat) | T12, P20 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile +9.1 ps; top +11.1 ps; flat +9.1 ps | T12, P20 |
-| scan shift at 100 MHz | slack >= 0 | tile +4,293 ps setup; top +875.7 ps setup, +11.1 ps hold | T12, P20 |
-| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 595 ps and 630 ps, from the top's measured share) | T12, P20 |
-| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | P20 |
-| `clk_core` insertion from the corner pin | <= 595 ps | 536.2 ps at SS, flat | P20 |
-| `clk_cfg` insertion from the corner pin | <= 714 ps | 535.6 ps at SS, flat | P20 |
-| skew across all tiles | <= 100 ps | 33.8 ps at SS, flat | P20 |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +59.3 ps; top met, 0 ps only where a lockup latch borrows; at flip-flops and clock gates of the top +11.9 ps (sign-off), +20.0 ps (flat) | T12, P22 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +9.1 ps; top +12.3 ps; flat +9.1 ps | T12, P22 |
+| scan shift at 100 MHz | slack >= 0 | tile +4,293 ps setup; top +875.7 ps setup, +12.3 ps hold | T12, P22 |
+| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 595 ps and 630 ps, from the top's measured share) | T12, P22 |
+| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | P22 |
+| `clk_core` insertion from the corner pin | <= 595 ps | 536.7 ps at SS, flat | P22 |
+| `clk_cfg` insertion from the corner pin | <= 714 ps | 535.6 ps at SS, flat | P22 |
+| skew across all tiles | <= 100 ps | 33.9 ps at SS, flat | P22 |
 | tile utilization | 52% routed | 51.3% | T12 |
-| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,597 um2 (72.7 by 145.8 um), 102,480 um2 (624.2 by 164.2 um) | T12, P20 |
-| channels between tiles | <= 10 um | 5.1 um | P20 |
-| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T12, P20 |
-| SLVT share | <= 28% at each level | tile 7.2%, top 3.4% | T12, P20 |
-| static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.380%, top 0.888%; 1.57% at 1.25 times | T12, P20 |
+| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,597 um2 (72.7 by 145.8 um), 102,480 um2 (624.2 by 164.2 um) | T12, P22 |
+| channels between tiles | <= 10 um | 5.1 um | P22 |
+| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T12, P22 |
+| SLVT share | <= 28% at each level | tile 7.2%, top 3.4% | T12, P22 |
+| static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.380%, top 0.889%; 1.57% at 1.25 times | T12, P22 |
 | virus power draws the most | more than any bench run, same routed netlist | tile: virus 25.7 mW, next run 12.0 mW, sustained 400G mix 11.6 mW; top's own cells: virus 13.8 mW, next run 8.4 mW, sustained 6.4 mW; whole block: virus 219.0 mW, next run 104.8 mW, with each tile taken from its own port | T12, P20 |
-| instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,854, top 34,609, block 297,441; measured: the same, held to the plan within 2% | T12, P20 |
-| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops | T12, P20 |
+| instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,854, top 34,609, block 297,441; measured: tile 32,854, top 34,652, block 297,484, held to the plan within 2% | T12, P22 |
+| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | T12, P22 |
 | input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | |
-| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run; non-MACsec frames of 65 to 70 bytes overflow at any depth | P20 |
+| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run; non-MACsec frames of 65 to 70 bytes overflow at any depth | P22 |
 | `FIFO_DEPTH` | 2 to 5, planned 3 | 3 | T12 |
 
-The figures of T12 and P20 come from commit ce7e32b, with the tile's views
-committed in 03098e0 (see `runs/runs.rst`). Virus power is 25.1 mW a tile
+The figures of T12 come from commit ce7e32b, with the tile's views
+committed in 03098e0, and those of P22 from commit 76ad848 on T12's tile
+(see `runs/runs.rst`). Virus power is 25.1 mW a tile
 and 214.7 mW for the block.
 
 ## Layout of the repository
