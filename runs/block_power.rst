@@ -1,5 +1,5 @@
-Bench power over the whole block (T12, P20)
-===========================================
+Bench power over the whole block (T12, P20, P22)
+================================================
 
 The block draws the sum of its eight tiles and the top's own cells, and the
 virus has to be the heaviest run for every one of them. ``make
@@ -258,3 +258,32 @@ inflated past the virus. The tile-level self-test, run on the files of tile
 both pairs of layouts::
 
     Self-test: the block comparison failed on a swapped tile, a missing activity file, a missing figure and an inflated total, as it should
+
+Run P22
+-------
+
+``make power-compare-block POWER=build/power_p22 POWER_JOBS=4`` on the
+routed tile of T12 and the routed top of P22, whose scan chains end beside
+their ports (``chain_ends.rst``), took 79 minutes beside the top's release
+run. It passed::
+
+    u_tile_0: The virus run draws the most: 25.796 mW, against 11.997 mW for test=overflow
+    u_tile_1: The virus run draws the most: 25.258 mW, against 12.040 mW for test=overflow
+    u_tile_2: The virus run draws the most: 25.476 mW, against 12.386 mW for test=overflow
+    u_tile_3: The virus run draws the most: 25.369 mW, against 12.193 mW for test=overflow
+    u_tile_4: The virus run draws the most: 24.935 mW, against 12.335 mW for test=queue
+    u_tile_5: The virus run draws the most: 25.367 mW, against 12.124 mW for test=queue
+    u_tile_6: The virus run draws the most: 26.424 mW, against 12.445 mW for test=overflow
+    u_tile_7: The virus run draws the most: 26.630 mW, against 12.505 mW for test=overflow
+    top: The virus run draws the most: 13.787 mW, against 8.376 mW for test=overflow
+    The virus run draws the most in every part and in total: 219.042 mW, against 104.785 mW for test=overflow (109.0% more)
+
+The block's figures are P20's to 0.1 mW; the top's own cells read 13.787 mW
+under the virus against 13.778 mW. The self-test on these results
+(4.1 minutes) failed its four bad inputs as it should::
+
+    Self-test: the block comparison failed on a swapped tile, a missing activity file, a missing figure and an inflated total, as it should
+
+``make handoff HANDOFF_RUN=P22 POWER=build/power_p22`` then
+wrote the 37 files of the hand-off from this build, with the virus
+activity of this run, in 4.4 minutes.

@@ -35,7 +35,7 @@ Flat figures come from the project's scripts on the signed-off layouts.
 | layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T12, P22 |
 | SLVT share | <= 28% at each level | tile 7.2%, top 3.4% | T12, P22 |
 | static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.380%, top 0.889%; 1.57% at 1.25 times | T12, P22 |
-| virus power draws the most | more than any bench run, same routed netlist | tile: virus 25.7 mW, next run 12.0 mW, sustained 400G mix 11.6 mW; top's own cells: virus 13.8 mW, next run 8.4 mW, sustained 6.4 mW; whole block: virus 219.0 mW, next run 104.8 mW, with each tile taken from its own port | T12, P20 |
+| virus power draws the most | more than any bench run, same routed netlist | tile: virus 25.7 mW, next run 12.0 mW, sustained 400G mix 11.6 mW; top's own cells: virus 13.8 mW, next run 8.4 mW, sustained 6.4 mW; whole block: virus 219.0 mW, next run 104.8 mW, with each tile taken from its own port | T12, P22 |
 | instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,854, top 34,609, block 297,441; measured: tile 32,854, top 34,652, block 297,484, held to the plan within 2% | T12, P22 |
 | scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | T12, P22 |
 | input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | |
