@@ -390,6 +390,16 @@ Commits name the RTL and scripts that the run used.
      -
      - 0
      - 34,652 cells with 8 tiles
+   * - R3
+     - both
+     - 3d38031
+     - ``make signoff`` from a clean checkout of release 1.1: SIGNOFF PASS at both levels, 13 of 13 steps
+     - tile +59.3; top met
+     - 0
+     - tile +9.1, top +12.3 (FF)
+     -
+     - 0
+     - 297,484 instances; every project check passes
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
@@ -397,4 +407,4 @@ Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of
 ``project_checks.rst`` (T7, P9), ``top_power.rst`` (P10),
 ``release_signoff.rst`` (R1), ``top_correlation.rst`` (P9), ``ir_maps.rst`` (T12, P20),
 ``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20, P22), ``block_power.rst`` (T12, P20, P22), ``release_1_0.rst`` (R2),
-``chain_ends.rst`` (P21, P22).
+``chain_ends.rst`` (P21, P22), ``release_1_1.rst`` (R3).

@@ -92,35 +92,30 @@ Verilator and Yosys, and the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`. Only a `signoff` run that ends in SIGNOFF
 PASS signs a level off.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 1866db0, tagged `v1.0`. Its layouts are those of runs
-T12 and P20, made by commit ce7e32b, whose flow, constraints and RTL it
-holds unchanged; the commits after it change only documents and run
-records. `make signoff` from a clean checkout of 1866db0 with an empty build
-folder gave SIGNOFF PASS at both levels again, with every figure of the
-table above reproduced, and the same one failing project check (run R2,
-`runs/release_1_0.rst`).
+Release 1.1 is the commit tagged `v1.1`. Its layouts are those of runs T12
+(tile) and P22 (top). Its flow, constraints and RTL are those of commit
+3d38031; the commits after that change only documents and run records.
+`make signoff` from a clean checkout of 3d38031 with an empty build folder
+gave SIGNOFF PASS at both levels, passed every project check (13 of 13
+steps) and reproduced every figure of the table above (run R3,
+`runs/release_1_1.rst`).
 
 Closed in this release:
 
-- both levels pass the sign-off command with the release bars, the outline
-  goals and the project's faults (runs T12 and P20, `runs/closing_signoff.rst`);
-- the instance count is held to a corrected plan with its causes (plan,
-  Planned size), after the stream inputs' buffers became hold delay cells
-  (`runs/top_stream_buffers.rst`);
-- the repair margins rest on a measured comparison with sign-off
-  (`runs/top_correlation.rst`);
-- the virus draws the most at every tile, at the top's cells and for the
-  whole block (`runs/block_power.rst`), and the IR limit holds under it at
-  both levels and added together (`runs/ir_maps.rst`);
-- the hand-off views, the virus activity and the integration notes
-  (`doc/integration.rst`).
+- each top scan chain now ends on the strip flip-flop nearest its
+  `scan_out` port, moved there by a step on the routed database, so flat
+  timing passes in every mode at every corner and the pending list is empty
+  (runs P21 and P22, `runs/chain_ends.rst`). Stitching those ends before
+  placement instead cost 2,049 instances through the hold repair, and was
+  dropped;
+- the top signed off again with the release bars, the outline goals and the
+  project's faults (`runs/closing_signoff.rst`), with 43 more instances
+  than P20, within the corrected plan.
 
 Open:
 
-- flat timing fails on two port paths to `scan_out` at SS in the
-  functional mode, which sign-off passes (`signoff/pending`);
 - surviving mutants: tile 30, 96 and 103 differ only in behaviour that the
   interface specification leaves open; tile 31, 91, 98 and 99 and top 27
   are argued, not proved, to change no output; top 102, 103 and 114 hold a
@@ -133,5 +128,19 @@ Open:
   virus is in `runs/ir_maps.rst` for the chip's own check); dynamic IR drop
   and crosstalk were not checked either, because sign-off's drop check is
   static and no vector-based or noise analysis was run
-  (`doc/integration.rst`, Not checked).
+  (`doc/integration.rst`, Not checked);
+- both die areas lie within 20 um2 of their outline goals (10,597 of
+  10,600 um2 and 102,480 of 102,500 um2), so the outlines have no room to
+  grow.
 
+## Release 1.0
+
+Release 1.0 is commit 1866db0, tagged `v1.0`, with the layouts of runs T12
+and P20. `make signoff` from a clean checkout of it gave SIGNOFF PASS at
+both levels, with flat timing failing on the two `scan_out` port paths that
+release 1.1 closes (run R2, `runs/release_1_0.rst`). It closed the outline
+goals, the corrected plan of the instance count with its causes
+(`runs/top_stream_buffers.rst`), the measured repair margins
+(`runs/top_correlation.rst`), the block's bench power
+(`runs/block_power.rst`), the IR maps (`runs/ir_maps.rst`) and the hand-off
+views with the integration notes (`doc/integration.rst`).
