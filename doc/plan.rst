@@ -738,17 +738,21 @@ their ports (runs P21 and P22) changed no RTL either.
 Sizing the output queue
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivation above needs three entries behind the output register, so
-depth 2 would drop words of back-to-back SC=0 frames of 89 to 93 bytes.
-It overstates that case: it does not model the mask generator's split
-release, and a simulation probe of the queue count (not kept) never saw
-these MACsec frames take more than two entries in the RTL. Its non-MACsec
-figures match the RTL, and bursts of non-MACsec frames of 71 to 73 bytes
-from a full bucket fill exactly three entries in every tile, which the
-queue run now drives and which the queue faults of the review table need
-to be caught. Depth 3 is therefore needed for the non-MACsec mixes, and
-depths 3 and 4 both carry every mix but the 65 to 70 byte one. We keep
-``FIFO_DEPTH`` at 3, the one nearest the planned 26,000 cells of the two.
+The derivation above needs three entries behind the output register, and
+only back-to-back non-MACsec frames of 71 to 73 bytes need that many. Every
+MACsec stream needs at most two. SC=0 frames of 89 to 93 bytes would need
+three if the hold released every word whole. A frame that ends in a waiting
+word leaves the hold as soon as the next word is late, so its completed
+words enter the queue a cycle earlier, clear of the two that the next word
+completes. A simulation probe of the queue count (not kept) saw the same
+figures in the RTL for SC=0 frames of 89 to 93 bytes and non-MACsec frames
+of 71 to 78 bytes from every start lane. Bursts of non-MACsec frames of 71
+to 73 bytes from a full bucket fill exactly three entries in every tile,
+which the queue run drives and which the queue faults of the review table
+need to be caught. Depth 2 would therefore drop words of these non-MACsec
+streams, and depths 3 and 4 both carry every stream but the 65 to 70 byte
+one. We keep ``FIFO_DEPTH`` at 3, the one nearest the planned 26,000 cells
+of the two.
 
 .. list-table:: Tile size against ``FIFO_DEPTH`` (run T1, synthesis at SS)
    :header-rows: 1

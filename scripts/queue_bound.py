@@ -137,16 +137,6 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
                 raise AssertionError("two frames open into one word")
             older[word] = frame
 
-    # Close marks
-    for frame in frames:
-        held_word = frame.end_word - 1
-        if held_word < frame.first_word:
-            continue
-        if frame.kept(frame.end_word) > 0 or frame.kept(held_word) == 0:
-            continue
-        if frame.first_word < held_word or older[held_word] is None:
-            frame.close_word = held_word
-
     # Greedy upstream
     cap = bucket_size * SCALE
     bucket = cap
@@ -187,10 +177,14 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
         bucket = min(cap, bucket - cost[word] + GAIN)
         cycle += 1
 
-    # Hold and release, as the last cycle in stage 2
+    # Hold, release and close marks, as the last cycle in stage 2
     register = [cycle + 1 for cycle in present]
     held = [False] * word_count
+    splittable = [False] * word_count
+    split = [False] * word_count
+    split_mark = [False] * word_count
     release = [0] * word_count
+    release_old = [0] * word_count
     for word in range(word_count):
         frame_old = older[word]
         frame_new = newer[word]
@@ -207,6 +201,26 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
             release[word] = max(register[word] + 2, register[word + 1] + 1)
         else:
             raise AssertionError("stream ends with a frame open")
+
+        # A held word whose older frame ends in it lets that frame go alone
+        # in its first cycle in the hold when the next word is not in stage 1.
+        # The newer frame follows with the next word, and from then on the
+        # word counts as one without an older frame.
+        old_present = frame_old is not None and frame_old.close_word >= word
+        splittable[word] = held[word] and old_present and frame_old.end_word == word
+        split[word] = splittable[word] and release[word] > register[word] + 2
+        release_old[word] = register[word] + 2 if split[word] else release[word]
+
+        # Last-kept-word mark
+        if open_after is None or open_after.end_word != word + 1:
+            continue
+        if open_after.kept(word + 1) > 0 or open_after.kept(word) == 0:
+            continue
+        if open_after is frame_old or not old_present:
+            open_after.close_word = word
+        elif split[word]:
+            open_after.close_word = word
+            split_mark[word] = True
 
     # Assembler
     fill = 0
@@ -251,7 +265,7 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
                 flags.append(False)
                 fill = 0
             if frame_new.close_word == word:
-                if frame_old is not None:
+                if frame_old is not None and frame_old.close_word >= word and not split[word]:
                     raise AssertionError("newer frame closed in a word with an older frame")
                 if fill > 0:
                     flags.append(True)
@@ -291,11 +305,20 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
     last_out = -1
     last_out_before = [0] * word_count
     placed_all = [None] * word_count
+    completions = 0
     for word in range(word_count):
         last_out_before[word] = last_out
-        wait = release[word] - register[word] - 2
-        last_out, placed_all[word] = enqueue(len(completed[word]), release[word] + 4,
-                                             register[word], wait, last_out)
+        old_words = older_part[word]
+        if split[word]:
+            completions = max(completions, old_words, len(completed[word]) - old_words)
+        else:
+            completions = max(completions, len(completed[word]))
+        last_out, placed_old = enqueue(old_words, release_old[word] + 4, register[word],
+                                       release_old[word] - register[word] - 2, last_out)
+        last_out, placed_new = enqueue(len(completed[word]) - old_words, release[word] + 4,
+                                       register[word], release[word] - register[word] - 2,
+                                       last_out)
+        placed_all[word] = placed_old + placed_new
 
     # The stream may stop after any frame. Its end word then holds no start,
     # costs less and leaves the hold at once, which can pull it and the word
@@ -314,10 +337,22 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
         previous_release = release[previous]
         if held[previous]:
             previous_release = max(register[previous] + 2, stop_register + 1)
-        last_out, _ = enqueue(len(completed[previous]), previous_release + 4, register[previous],
-                              previous_release - register[previous] - 2,
-                              last_out_before[previous])
-        enqueue(older_part[word], stop_register + 6, stop_register, 0, last_out)
+        old_release = register[previous] + 2 if splittable[previous] else previous_release
+        old_words = older_part[previous]
+        new_words = len(completed[previous]) - old_words
+        stop_words = older_part[word]
+
+        # Without the split the newer frame keeps no mark in the word before,
+        # so its last word completes in the end word instead.
+        if split_mark[previous] and previous_release == register[previous] + 2:
+            new_words -= 1
+            stop_words += 1
+
+        last_out, _ = enqueue(old_words, old_release + 4, register[previous],
+                              old_release - register[previous] - 2, last_out_before[previous])
+        last_out, _ = enqueue(new_words, previous_release + 4, register[previous],
+                              previous_release - register[previous] - 2, last_out)
+        enqueue(stop_words, stop_register + 6, stop_register, 0, last_out)
 
     # Output rate over the second half, after the start-up burst
     half = word_count // 2
@@ -328,7 +363,7 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
         "behind": worst["behind"],
         "latency": worst["latency"],
         "wait": worst["wait"],
-        "completions": max(len(flags) for flags in completed),
+        "completions": completions,
         "rate": words_late / span,
     }
     if trace:
@@ -336,6 +371,10 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
         for word in range(word_count):
             frame_old = older[word]
             frame_new = newer[word]
+            parts = [(release[word], len(completed[word]))]
+            if split[word]:
+                parts = [(release_old[word], older_part[word]),
+                         (release[word], len(completed[word]) - older_part[word])]
             rows.append({
                 "word": word,
                 "present": present[word],
@@ -344,8 +383,7 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
                 "old": None if frame_old is None else kept_seen[word][0],
                 "new": None if frame_new is None else kept_seen[word][1],
                 "register": register[word],
-                "release": release[word],
-                "enter": release[word] + 4,
+                "parts": parts,
                 "placed": [(out, behind, latency, last)
                            for (out, behind, latency), last in zip(placed_all[word], completed[word])],
             })
@@ -576,9 +614,18 @@ def write_rst(path, bucket_size, frames, results, example):
     out.append(
         "A word that may be released at once leaves the hold stage after its own cycle "
         "there, and any other word in the cycle in which the next valid word is in "
-        "stage 1. Its completed words enter the queue four cycles later. Each cycle the "
-        "head leaves and up to two words enter, so a word that enters with n words "
-        "ahead of it is shown n cycles later. The largest n is the number of entries "
+        "stage 1. A waiting word in which a frame ends is released in two parts when "
+        "the next valid word is late. The ending frame leaves alone after the word's "
+        "first cycle in the hold, with its outcome and the words that it completes, and "
+        "the newer frame follows with the next valid word. The held word then has no "
+        "older frame, so the last-kept-word rule may mark its newer frame there. This "
+        "also holds for a word whose older frame was closed by a mark in the word before.")
+    out.append("")
+    out.append(
+        "Completed words enter the queue four cycles after their part of the word "
+        "leaves the hold. Each cycle the head leaves and up to two words enter, so a "
+        "word that enters with n words ahead of it is shown n cycles later. The "
+        "largest n is the number of entries "
         "that ``FIFO_DEPTH`` must give behind the output register for the queue never "
         f"to drop a word. A word's latency is then {PIPE} + n cycles from the input "
         "register cycle of the word that completed it (the word that holds its last "
@@ -590,7 +637,9 @@ def write_rst(path, bucket_size, frames, results, example):
     out.append(
         "A stream may also stop after any frame. The frame's end word then holds no "
         "start, costs less and is released at once, which can bring it and the word "
-        "before it into the queue earlier. Every run also checks this at every frame end.")
+        "before it into the queue earlier. The word before may then no longer be split, "
+        "and a newer frame that only the split let the rule mark there closes in the "
+        "end word instead. Every run also checks this at every frame end.")
     out.append("")
 
     out += example_section(example)
@@ -630,8 +679,8 @@ def write_rst(path, bucket_size, frames, results, example):
     out += table(["frames", "length (bytes)", "entries needed", "start lane",
                   "worst latency", "hold wait"], body, [22, 18, 14, 12, 14, 12])
     out.append(
-        f"No input word completes more than {completions} output words in any run, "
-        "which agrees with the assembler's rules.")
+        f"No release from the hold completes more than {completions} output words in "
+        "any run, which agrees with the assembler's rules.")
     out.append("")
 
     out.append("Idle lanes between frames")
@@ -762,17 +811,20 @@ def example_section(example):
         "the method. Cycles count from the first word on ``in_*``, so the input register "
         "holds a word one cycle after the cycle given. The bucket is given as it stood "
         "when the word was sent. The kept bytes are those of the frame that ends in the "
-        "word and of the one that starts in it. The last column gives, for each output "
-        "word completed, the cycle in which it is in the output register and the "
-        "number of words ahead of it when it entered the queue.")
+        "word and of the one that starts in it. A word released in two parts gives "
+        "both cycles in the hold column, the ending frame's first. The last column "
+        "gives, for each output word completed, the cycle in which it is in the output "
+        "register and the number of words ahead of it when it entered the queue.")
     out.append("")
     body = []
     for row in result["trace"][:11]:
         placed = ", ".join(f"{out_cycle} ({behind})" for out_cycle, behind, _, _ in row["placed"])
+        leaves = ", ".join(str(cycle) for cycle, _ in row["parts"])
+        enters = ", ".join(str(cycle + 4) for cycle, words in row["parts"] if words)
         body.append([row["word"], row["present"], row["cost"], f"{row['bucket']:.2f}",
                      "" if row["old"] is None else row["old"],
                      "" if row["new"] is None else row["new"],
-                     row["release"], row["enter"] if row["placed"] else "", placed or "none"])
+                     leaves, enters, placed or "none"])
     out += table(["word", "cycle", "cost", "bucket", "kept, ending frame", "kept, new frame",
                   "leaves hold", "enters queue", "output cycle (ahead)"], body,
                  [7, 7, 7, 9, 11, 11, 10, 10, 20])
@@ -785,7 +837,7 @@ def print_trace(pattern, lane, bucket_size, cycles, count, placement):
           f"{placement_text(placement)}")
     print("# cycles count from the first word on in_*")
     print(f"{'word':>4} {'in':>4} {'cost':>4} {'bucket':>7} {'old':>4} {'new':>4} "
-          f"{'reg':>4} {'rel':>4} {'enter':>5}  output words (cycle, ahead, latency, last)")
+          f"{'reg':>4} {'rel':>5} {'enter':>5}  output words (cycle, ahead, latency, last)")
     for row in result["trace"]:
         if cycles >= 0 and row["present"] > cycles:
             break
@@ -793,8 +845,10 @@ def print_trace(pattern, lane, bucket_size, cycles, count, placement):
         new = "-" if row["new"] is None else row["new"]
         placed = " ".join(f"({out},{behind},{latency},{'L' if last else 'F'})"
                           for out, behind, latency, last in row["placed"])
+        leaves = "/".join(str(cycle) for cycle, _ in row["parts"])
+        enters = "/".join(str(cycle + 4) for cycle, _ in row["parts"])
         print(f"{row['word']:>4} {row['present']:>4} {row['cost']:>4} {row['bucket']:>7.2f} "
-              f"{old:>4} {new:>4} {row['register']:>4} {row['release']:>4} {row['enter']:>5}  {placed}")
+              f"{old:>4} {new:>4} {row['register']:>4} {leaves:>5} {enters:>5}  {placed}")
     print(f"# {count} frames: {result['behind']} words ahead at most (word {result['behind_word']}), "
           f"latency {result['latency']} with {result['wait']} hold wait, "
           f"{result['completions']} completions a cycle at most, "
