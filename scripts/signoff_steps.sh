@@ -52,6 +52,7 @@ step shift-tile make shift-sim-tile
 step shift-top make shift-sim-top
 step power-compare make power-compare
 step power-compare-top make power-compare-top
+step power-compare-block make power-compare-block
 
 # Drop maps and grid currents of the sign-off runs, kept in the build folder
 step ir-maps make ir-maps grid-current IR_MAPS=build/ir_maps
