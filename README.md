@@ -94,7 +94,7 @@ PASS signs a level off.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its layouts are those of runs T12
+Release 1.1 is commit 71615b5. Its layouts are those of runs T12
 (tile) and P22 (top). Its flow, constraints and RTL are those of commit
 3d38031; the commits after that change only documents and run records.
 `make signoff` from a clean checkout of 3d38031 with an empty build folder
@@ -135,7 +135,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit 1866db0, tagged `v1.0`, with the layouts of runs T12
+Release 1.0 is commit 1866db0, with the layouts of runs T12
 and P20. `make signoff` from a clean checkout of it gave SIGNOFF PASS at
 both levels, with flat timing failing on the two `scan_out` port paths that
 release 1.1 closes (run R2, `runs/release_1_0.rst`). It closed the outline
