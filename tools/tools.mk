@@ -16,6 +16,10 @@ PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl)
 ROUTED_REPAIR = tools/routed_repair.tcl
 
+# Hold repair before routing, sourced by both levels' hooks
+HOLD_REPAIR_FILE = tools/hold_repair.tcl
+HOLD_REPAIR = HOLD_REPAIR_TCL=$(abspath $(HOLD_REPAIR_FILE))
+
 # Bound on the clock tree's skew, in the library's time unit
 # The tree builder spends skew on timing unless this bounds it, and
 # OpenROAD's builder has no such option.
