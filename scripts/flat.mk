@@ -28,7 +28,7 @@ error=$$(grep -m1 "^Error: " $$out/session.log | cut -c8-); \
 echo "$${result:-$$mode $$corner  error: $${error:-no result, see $$out/session.log}}"
 endef
 
-.PHONY: flat-timing clock-insertion flat-setup-flops flat-selftest
+.PHONY: flat-timing clock-insertion clock-groups flat-setup-flops flat-selftest
 
 flat-timing:
 	@status=0; \
@@ -49,6 +49,20 @@ clock-insertion:
 	  $(call flat_session,scripts/clock_insertion.tcl); \
 	done; \
 	echo "Clock insertion: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Arrival of each tile's stream register groups against the top's mean, both
+# modes at FF and SS
+CLOCK_GROUP_CORNERS ?= FF SS
+
+clock-groups:
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(CLOCK_GROUP_CORNERS); do \
+	    out=$(FLAT_OUT)/groups/$${mode}_$$corner; \
+	    $(call flat_session,scripts/clock_groups.tcl); \
+	  done; \
+	done; \
 	exit $$status
 
 # Worst setup at flip-flops and clock gates, the lockup latches and ports
