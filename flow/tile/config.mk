@@ -64,7 +64,8 @@ export PRE_DETAIL_PLACE_TCL = $(TILE_ROOT)/flow/common/repair.tcl
 # in the flat timing of the top.
 export CTS_ARGS = $(CTS_SKEW_ARGS) -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TILE_ROOT)/flow/common/after_clock_tree.tcl
+export POST_CTS_TCL = $(TILE_FLOW)/after_clock_tree.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/before_global_route.tcl
 export HOLD_SLACK_MARGIN = 8
 
 # Repair margin

@@ -28,7 +28,7 @@ TILE_MAX_SKEW := 30
 ORFS_tile = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/tile/config.mk) WORK_HOME=$(abspath $(TILE)/orfs) \
   TILE_FLOW_SDC=$(abspath $(TILE_FLOW_SDC)) CTS_SKEW_ARGS="$(call pnr_skew_bound,$(TILE_MAX_SKEW))" \
-  $(ORFS_TOOLS) DONT_USE_CELLS="$(KIT_DONT_USE)"
+  $(ORFS_TOOLS) $(HOLD_REPAIR) DONT_USE_CELLS="$(KIT_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-report tile-check tile-equivalence \
   tile-floorplan-check tile-check-faults tile-views tile-views-update tile-picture tile-ci tile-scan \
@@ -102,7 +102,9 @@ tile-place: $(TILE_RESULTS)/3_3_place_gp.def $(TILE_RESULTS)/3_place.def $(TILE)
 tile-scan: $(TILE_RESULTS)/3_3_place_gp.def tile-floorplan-check
 
 # Clock tree, then timing repair against the port budgets that follow it
-$(eval $(call layout_step,tile,4_1_cts,$(TILE)/stamps/3_5_place_dp.sum,flow/common/after_clock_tree.tcl $(TILE_FLOW_SDC),\
+$(eval $(call layout_step,tile,4_1_cts,$(TILE)/stamps/3_5_place_dp.sum,\
+  flow/tile/after_clock_tree.tcl flow/tile/clock_groups.tcl flow/common/after_clock_tree.tcl \
+  flow/common/repair_settings.tcl $(HOLD_REPAIR_FILE) $(TILE_FLOW_SDC),\
   $(TILE_RESULTS)/4_1_cts.odb,$(TILE_RESULTS)/3_place.odb))
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE)/stamps/4_1_cts.sum | $(TILE_RESULTS)/4_1_cts.odb
@@ -114,7 +116,8 @@ tile-cts: $(TILE_RESULTS)/4_cts.def $(TILE)/reports/cts_timing.rpt
 # Detailed routing starts only without overflow. The router plans against
 # capacity less its layer adjustment, so an edge over that which still has
 # free tracks is not counted.
-$(eval $(call layout_step,tile,5_1_grt,$(TILE)/stamps/4_1_cts.sum,,\
+$(eval $(call layout_step,tile,5_1_grt,$(TILE)/stamps/4_1_cts.sum,\
+  flow/tile/before_global_route.tcl flow/common/repair_settings.tcl $(HOLD_REPAIR_FILE),\
   $(TILE_RESULTS)/5_1_grt.odb,$(TILE_RESULTS)/4_cts.odb))
 
 $(TILE)/reports/congestion.txt: $(TILE_RESULTS)/5_1_grt.odb

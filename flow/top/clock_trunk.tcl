@@ -76,12 +76,14 @@ set root_y [expr {max([$core yMin], min($::trunk_y, ([$pin_box yMin] + [$pin_box
 set root [trunk_buffer clock_trunk_root $root_x $root_y $root_net]
 
 # Divider branch
-# clk_cfg reaches its registers in all eight port regions about 410 ps after
-# the divider's gate at SS, against 180 for clk_core's registers behind
-# their tap. On a strip tap clk_cfg came 400 ps after clk_core, past its own
-# insertion limit, so the gate takes a branch of its own from the root, held
-# back by a few buffers.
-set divider_delay 4
+# The divider's gate hangs on the root. Below it clk_cfg has a trunk of its
+# own, built as clk_core's is, with taps beside clk_core's (see below).
+# Until run P22 the tree builder spread clk_cfg from the gate over the whole
+# strip, and its registers came 20.4 ps before clk_core's strip registers at
+# FF but only 7.2 ps before them at SS, because that tree's LVT buffers and
+# thin wires scale with the corner unlike the trunk. In shift mode, where
+# every register takes clk_core, that moved the mean arrival 3.5 ps earlier
+# than in functional mode.
 set divider_pin ""
 foreach iterm $strip_sinks {
   if {[string match *u_divider.u_icg [[$iterm getInst] getName]]} {
@@ -92,13 +94,16 @@ if {$divider_pin eq ""} {
   error "Clock trunk: the divider's clock gate is not on clk_core"
 }
 set strip_sinks [lsearch -all -inline -not -exact $strip_sinks $divider_pin]
-set divider_box [[$divider_pin getInst] getBBox]
-set net $root
-for {set stage 0} {$stage < $divider_delay} {incr stage} {
-  set net [trunk_buffer clock_divider_delay_$stage [$divider_box xMin] [$divider_box yMax] $net]
+$divider_pin connect $root
+set divider_inst [$divider_pin getInst]
+set cfg_root [[$divider_inst findITerm GCLK] getNet]
+set cfg_sinks [$cfg_root getITerms]
+set cfg_sinks [lsearch -all -inline -not -exact $cfg_sinks [$divider_inst findITerm GCLK]]
+foreach iterm $cfg_sinks {
+  $iterm disconnect
 }
-$divider_pin connect $net
-set divider_net $net
+$cfg_root setSigType CLOCK
+lappend ::trunk_nets [$cfg_root getName]
 
 # Binary tree along the row
 # Every tile's pin is reached through the same number of buffers and the
@@ -113,30 +118,47 @@ while {[llength $nodes] > 1} {
 }
 set middle [lindex $nodes 0]
 
-proc trunk_node {name input node from_x} {
+proc trunk_node {name input node from_x y} {
   set x [lindex $node 0]
-  set net [trunk_run $name $input $from_x $::trunk_y $x $::trunk_y]
+  set net [trunk_run $name $input $from_x $y $x $y]
   if {[llength $node] == 1} {
     return [list $net]
   }
-  return [concat [trunk_node ${name}_0 $net [lindex $node 1] $x] [trunk_node ${name}_1 $net [lindex $node 2] $x]]
+  return [concat [trunk_node ${name}_0 $net [lindex $node 1] $x $y] [trunk_node ${name}_1 $net [lindex $node 2] $x $y]]
 }
-set first [trunk_run clock_trunk_middle $root $root_x $root_y [lindex $middle 0] $::trunk_y]
-set tap_nets [concat [trunk_node clock_trunk_west $first [lindex $middle 1] [lindex $middle 0]] \
-  [trunk_node clock_trunk_east $first [lindex $middle 2] [lindex $middle 0]]]
+proc trunk {name input x0 y0 middle y} {
+  set first [trunk_run ${name}_middle $input $x0 $y0 [lindex $middle 0] $y]
+  return [concat [trunk_node ${name}_west $first [lindex $middle 1] [lindex $middle 0] $y] \
+    [trunk_node ${name}_east $first [lindex $middle 2] [lindex $middle 0] $y]]
+}
+set tap_nets [trunk clock_trunk $root $root_x $root_y $middle $::trunk_y]
+
+# clk_cfg's trunk, two rows below clk_core's
+# The divider's gate drives only a root buffer beside it, as the pin does.
+# Driving the trunk's first run itself, the gate took 68 ps at SS and 27 at
+# FF, which left clk_cfg 16 ps after clk_core at SS.
+set cfg_y [expr {$::trunk_y - 2 * $row_height}]
+set gate_box [$divider_inst getBBox]
+set cfg_first [trunk_buffer clock_cfg_trunk_root [$gate_box xMax] [$gate_box yMin] $cfg_root]
+set cfg_tap_nets [trunk clock_cfg_trunk $cfg_first [$gate_box xMax] [$gate_box yMin] $middle $cfg_y]
 
 # Taps
 # Each tap drives its tile's pin and the buffer of the strip sinks under the
 # tile, whose tree the tree builder makes. Sinks go to the tile whose pin is
 # nearest.
 #
-# The strip's registers must see the clock when the tile's own registers
-# do, about 176 ps after its pin at SS, because the port budgets count from
-# the mean arrival in the strip. The strip's trees and gates give about 140,
-# so each strip tap is held back by a few more buffers in line. With three,
-# hold at the tiles' stream inputs had only 5 to 8 ps at FF, and setup there
-# 84 ps at SS, so a fourth buffer moves 8 ps of margin from setup to hold.
-set strip_delay 4
+# The port budgets count from the mean arrival of the strip's registers,
+# so the strip taps set where the tiles' registers stand against it. Inside
+# each tile the input stages and the event register come two buffers before
+# the rest (flow/tile/clock_groups.tcl), and the make file's TOP_STRIP_DELAY
+# of 7 buffers puts the strip's mean between the two groups: at FF the
+# stream inputs keep at least 11 ps of hold above the repair's margin and
+# the outputs 14 ps, whichever strip register the budgets count from (run
+# P27). That register can stand at either end of the strip, and for the
+# tiles at the other end the 5% derates then act on most of both clock
+# paths. With 5 buffers and one buffer between the groups, the inputs of the
+# far tiles missed the margin by up to 10 ps (run P26).
+set strip_delay $::env(TOP_STRIP_DELAY)
 set strip_nets {}
 foreach net $tap_nets iterm $tile_pins x $pin_x index [lsearch -all $pin_x *] {
   $iterm connect $net
@@ -160,11 +182,43 @@ foreach iterm $strip_sinks {
   lset sink_counts $nearest [expr {[lindex $sink_counts $nearest] + 1}]
 }
 
-# Clock nets behind the strip's clock gates and the divider
+# clk_cfg taps
+# Each drives the clk_cfg registers nearest it through one buffer fewer in
+# line than clk_core's strip taps, since the gate and its root buffer stand
+# in for it. The trees below these taps are shallow, and the strip's own
+# trees come out deeper in some builds than in others. With five strip
+# buffers and three here, the two clocks met within 1 ps at FF and SS (run
+# P25); with seven and five, clk_cfg came 13 ps early at FF and 18 ps at SS
+# (run P30).
+set cfg_delay [expr {$strip_delay - 1}]
+set cfg_nets {}
+foreach net $cfg_tap_nets x $pin_x index [lsearch -all $pin_x *] {
+  set cfg_x [expr {$x - 2 * $dbu}]
+  set cfg_tap_y [expr {$cfg_y - $row_height}]
+  for {set stage 0} {$stage < $cfg_delay} {incr stage} {
+    set net [trunk_buffer clock_cfg_strip_${index}_delay_$stage $cfg_x $cfg_tap_y $net]
+  }
+  lappend cfg_nets [trunk_buffer clock_cfg_strip_$index $cfg_x $cfg_tap_y $net]
+}
+set cfg_counts [lrepeat 8 0]
+foreach iterm $cfg_sinks {
+  set x [centre_x $iterm]
+  set nearest 0
+  foreach tile_x $pin_x index [lsearch -all $pin_x *] {
+    if {abs($tile_x - $x) < abs([lindex $pin_x $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  $iterm connect [lindex $cfg_nets $nearest]
+  lset cfg_counts $nearest [expr {[lindex $cfg_counts $nearest] + 1}]
+}
+set strip_nets [concat $strip_nets $cfg_nets]
+
+# Clock nets behind the strip's clock gates
 # The tree builder makes trees only on the nets that it is given, so every
 # gated net below a strip tap is listed with it.
 set tree_nets [lmap net $strip_nets {$net getName}]
-set pending [concat $strip_nets [list $divider_net]]
+set pending $strip_nets
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -199,6 +253,9 @@ set gated_names [lrange $tree_nets [llength $strip_names] end]
 set buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 clock_tree_synthesis {*}$::env(CTS_SKEW_ARGS) -clk_nets [lreverse $gated_names] -buf_list $buffers
 set ::env(CTS_ARGS) [concat $::env(CTS_SKEW_ARGS) [list -clk_nets $strip_names -buf_list $buffers]]
-puts [format "Clock trunk: %d buffers, taps at %s um, strip sinks %s, %d nets for the tree" \
-  [expr {[llength $::trunk_nets] - 1}] [lmap x $pin_x {format %.1f [expr {$x / double($dbu)}]}] \
-  $sink_counts [llength $tree_nets]]
+puts [format "Clock trunk: %d buffers, taps at %s um, strip sinks %s, clk_cfg sinks %s, %d nets for the tree" \
+  [expr {[llength $::trunk_nets] - 2}] [lmap x $pin_x {format %.1f [expr {$x / double($dbu)}]}] \
+  $sink_counts $cfg_counts [llength $tree_nets]]
+
+# Repair settings for the repair after the tree
+source [file join [file dirname [info script]] ../common/repair_settings.tcl]

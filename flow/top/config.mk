@@ -58,6 +58,7 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/common/repair.tcl
 # make file sets (CTS_SKEW_ARGS). Timing is repaired once the port budgets
 # follow the tree.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export TOP_STRIP_DELAY ?= 7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/common/after_clock_tree.tcl
 export HOLD_SLACK_MARGIN = 8
@@ -71,7 +72,7 @@ export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 6
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/before_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -30,7 +30,7 @@ TOP_DONT_USE := $(KIT_DONT_USE) BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 ORFS_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP)/orfs) \
   TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_GDS=$(abspath $(TOP_TILE_GDS)) TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) \
-  CTS_SKEW_ARGS="$(call pnr_skew_bound,$(TOP_MAX_SKEW))" $(ORFS_TOOLS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  CTS_SKEW_ARGS="$(call pnr_skew_bound,$(TOP_MAX_SKEW))" $(ORFS_TOOLS) $(HOLD_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-views top-ir-estimate top-synth top-floorplan top-place top-report top-picture \
   top-check top-equivalence top-floorplan-check top-check-faults top-ci \
@@ -137,7 +137,8 @@ top-scan: $(TOP_RESULTS)/3_3_place_gp.def
 # Trunk to the tiles and the strip's trees, then timing repair against the
 # port budgets that follow the tree
 $(eval $(call layout_step,top,4_1_cts,$(TOP)/stamps/3_5_place_dp.sum,\
-  flow/top/clock_trunk.tcl flow/common/after_clock_tree.tcl $(TOP_FLOW_SDC),\
+  flow/top/clock_trunk.tcl flow/common/repair_settings.tcl flow/common/after_clock_tree.tcl $(TOP_FLOW_SDC) \
+  $(HOLD_REPAIR_FILE),\
   $(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/3_place.odb))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/4_1_cts.sum | $(TOP_RESULTS)/4_1_cts.odb
@@ -146,7 +147,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/4_1_cts.sum | $(TOP_RESULTS)/4_1_cts.odb
 top-cts: $(TOP_RESULTS)/4_cts.def $(TOP)/reports/cts_timing.rpt
 
 # Global route, with no signal on M7 over the tiles
-$(eval $(call layout_step,top,5_1_grt,$(TOP)/stamps/4_1_cts.sum,flow/top/route_layers.tcl,\
+$(eval $(call layout_step,top,5_1_grt,$(TOP)/stamps/4_1_cts.sum,\
+  flow/top/before_global_route.tcl flow/top/route_layers.tcl flow/common/repair_settings.tcl $(HOLD_REPAIR_FILE),\
   $(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_cts.odb))
 
 $(TOP)/reports/congestion.txt: $(TOP_RESULTS)/5_1_grt.odb
@@ -163,7 +165,12 @@ $(eval $(call layout_step,top,5_2_route,$(TOP)/stamps/5_1_grt.sum,,\
 
 # Chain ends beside the scan_out ports, then repair on extracted wires and
 # fillers, in place of the flow's filler step
-# The functional session first, then the shift session, which lays fillers.
+# A functional hold session at FF alone comes first. With both corners
+# loaded, the port budgets count from the register nearest the mean over
+# both corners, and at FF that session read hold at the tiles' scan_in pins
+# 4.7 ps better than sign-off, which reads one corner at a time (run P24).
+# The functional session with both corners follows, then the shift session,
+# which lays fillers.
 # The shift session leaves slew and capacitance to the functional one: its
 # repair of them buffered the tiles' event outputs, whose setup it times only
 # at 10 ns, and took 17 ps from those paths (run P9).
@@ -171,14 +178,17 @@ $(eval $(call content_stamp,$(TOP)/stamps/5_3_fillcell.sum,$(TOP)/stamps/5_2_rou
   flow/top/rechain.tcl flow/top/eco.tcl flow/top/route_layers.tcl $(ROUTED_REPAIR) $(TOP_ECO_SDC) $(TOP_SHIFT_SDC)))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP)/stamps/5_3_fillcell.sum | $(TOP_RESULTS)/5_2_route.odb
-	rm -f $(TOP_RESULTS)/5_2_rechain.odb $(TOP_RESULTS)/5_2_eco_func.odb $@
+	rm -f $(TOP_RESULTS)/5_2_rechain.odb $(TOP_RESULTS)/5_2_eco_hold.odb $(TOP_RESULTS)/5_2_eco_func.odb $@
 	cp $(TOP_ECO_SDC) $(TOP_RESULTS)/5_2_eco_func.sdc
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_eco_shift.sdc
 	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/rechain.tcl) RUN_LOG_NAME_STEM=5_3_rechain \
 	  ECO_INPUT=5_2_route.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_rechain.odb > /dev/null
 	test -f $(TOP_RESULTS)/5_2_rechain.odb || { tail -20 $(TOP_LOGS)/5_3_rechain.log; exit 1; }
+	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_hold CORNERS=fast \
+	  ECO_INPUT=5_2_rechain.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_eco_hold.odb ECO_FILL=0 ECO_LIMITS=0 > /dev/null
+	test -f $(TOP_RESULTS)/5_2_eco_hold.odb || { tail -20 $(TOP_LOGS)/5_3_eco_hold.log; exit 1; }
 	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_func \
-	  ECO_INPUT=5_2_rechain.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_eco_func.odb ECO_FILL=0 ECO_LIMITS=1 > /dev/null
+	  ECO_INPUT=5_2_eco_hold.odb ECO_SDC=5_2_eco_func.sdc ECO_OUTPUT=5_2_eco_func.odb ECO_FILL=0 ECO_LIMITS=1 > /dev/null
 	test -f $(TOP_RESULTS)/5_2_eco_func.odb || { tail -20 $(TOP_LOGS)/5_3_eco_func.log; exit 1; }
 	$(ORFS_top) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_shift \
 	  ECO_INPUT=5_2_eco_func.odb ECO_SDC=5_2_eco_shift.sdc ECO_OUTPUT=5_3_fillcell.odb ECO_FILL=1 ECO_LIMITS=0 > /dev/null
@@ -301,3 +311,36 @@ $(TOP_MODELS): $(TOP)/views/carvel_top_%.lib: \
 	python3 scripts/view_header.py $@ "make top-views from the routed top at the $* corner"
 
 top-views: $(TOP)/views/carvel_top.lef $(TOP_MODELS)
+
+# Hold slack of the stream bits before the repair after routing, in both
+# modes at FF
+TOP_STREAM_HOLD := $(TOP)/reports/stream_hold
+
+top-stream-hold: $(TOP_RESULTS)/5_2_rechain.odb
+	mkdir -p $(TOP_STREAM_HOLD)
+	for mode in func shift; do \
+	  $(ORFS_top) run CORNERS=fast RUN_SCRIPT=$(abspath flow/top/stream_hold.tcl) RUN_LOG_NAME_STEM=stream_hold_$$mode \
+	    REPORT_INPUT=5_2_rechain.odb REPORT_SDC=5_2_eco_$$mode.sdc REPORT_CORNER=fast REPORT_HOLD_MARGIN=5 \
+	    REPORT_OUT=$(abspath $(TOP_STREAM_HOLD))/$$mode > /dev/null \
+	  && cat $(TOP_STREAM_HOLD)/$$mode.txt || { tail -20 $(TOP_LOGS)/stream_hold_$$mode.log; exit 1; }; \
+	done
+
+# The top again with one strip delay buffer more and one fewer, each in a
+# build folder of its own on this build's tile views, to show how far the
+# hold repair moves with the clock
+TOP_ROBUST_DELAYS ?= 6 8
+TOP_ROBUST := $(BUILD_DIR)/robust
+
+top-robustness: $(TOP_RESULTS)/6_final.def
+	for delay in $(TOP_ROBUST_DELAYS); do \
+	  dir=$(TOP_ROBUST)/strip_$$delay; \
+	  mkdir -p $$dir; \
+	  $(MAKE) --no-print-directory BUILD_DIR=$$dir TOP_STRIP_DELAY=$$delay TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+	    TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) top-final top-stream-hold > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; exit 1; }; \
+	done
+	for dir in $(TOP) $(foreach delay,$(TOP_ROBUST_DELAYS),$(TOP_ROBUST)/strip_$(delay)/top); do \
+	  echo "$$dir:"; \
+	  python3 scripts/hold_buffers.py top $$dir/orfs/results/asap7/top/base/6_final.v || exit 1; \
+	  cat $$dir/reports/stream_hold/func.txt $$dir/reports/stream_hold/shift.txt; \
+	done
