@@ -14,11 +14,11 @@ TILE_ESTIMATE = 26000
 TOP_ESTIMATE = 11000
 BLOCK_ESTIMATE = 219000
 
-# The corrected plan (plan, Planned size): the counts of the signed-off
-# layouts of runs T12 and P20, whose causes the plan lists. Growth of more
-# than the margin fails, so that a later change that adds cells is seen.
-TILE_PLAN = 32854
-TOP_PLAN = 34609
+# The corrected plan (plan, Planned size): the counts of the layouts of runs
+# T16 and P27, whose causes the plan lists. Growth of more than the margin
+# fails, so that a later change that adds cells is seen.
+TILE_PLAN = 32655
+TOP_PLAN = 27699
 PLAN_MARGIN = 0.02
 
 # Cells that are not logic: taps (LEF class CORE WELLTAP) and fill and decap
@@ -35,6 +35,7 @@ CAUSES = (
     ("port buffers", "name", r"(input|output)\d+$"),
     ("scan port buffers", "name", r"scan_(in|out)_\d+_buffer$"),
     ("repair buffers and resizing", "name", r"(rebuffer|load_slew|wire|split|remap|max_cap|max_length|fanout|clone)\d+$"),
+    ("clock group buffers", "name", r"clock_late_\d+_\d+$"),
     ("clock tree", "name", r"(clkbuf|clkload|clk_)"),
     ("clock trunk", "name", r".*_buffer$"),
 )
