@@ -35,12 +35,12 @@ verdict() {
 
 # Tile
 step tile-layout make tile-final tile-views
-step tile-signoff signoff run signoff/carvel_tile.toml -j 8
+step tile-signoff signoff run signoff/carvel_tile.toml --release -j 8
 verdict tile-signoff
 
 # Top with the eight tiles
 step top-layout make top-final
-step top-signoff signoff run signoff/carvel_top.toml -j 8
+step top-signoff signoff run signoff/carvel_top.toml --release -j 8
 verdict top-signoff
 
 # Targets that sign-off does not measure, on the layouts just signed off
