@@ -15,10 +15,10 @@ TOP_ESTIMATE = 11000
 BLOCK_ESTIMATE = 219000
 
 # The corrected plan (plan, Planned size): the counts of the layouts of runs
-# T16 and P27, whose causes the plan lists. Growth of more than the margin
+# T17 and P31, whose causes the plan lists. Growth of more than the margin
 # fails, so that a later change that adds cells is seen.
-TILE_PLAN = 32655
-TOP_PLAN = 27699
+TILE_PLAN = 32664
+TOP_PLAN = 27518
 PLAN_MARGIN = 0.02
 
 # Cells that are not logic: taps (LEF class CORE WELLTAP) and fill and decap

@@ -151,13 +151,14 @@ set cfg_tap_nets [trunk clock_cfg_trunk $cfg_first [$gate_box xMax] [$gate_box y
 # so the strip taps set where the tiles' registers stand against it. Inside
 # each tile the input stages and the event register come two buffers before
 # the rest (flow/tile/clock_groups.tcl), and the make file's TOP_STRIP_DELAY
-# of 7 buffers puts the strip's mean between the two groups: at FF the
-# stream inputs keep at least 11 ps of hold above the repair's margin and
-# the outputs 14 ps, whichever strip register the budgets count from (run
-# P27). That register can stand at either end of the strip, and for the
-# tiles at the other end the 5% derates then act on most of both clock
-# paths. With 5 buffers and one buffer between the groups, the inputs of the
-# far tiles missed the margin by up to 10 ps (run P26).
+# of 7 buffers puts the strip's mean between the two groups. The budgets
+# count from the strip register nearest the mean, which can stand at either
+# end of the strip, and for the tiles at the other end the 5% derates then
+# act on most of both clock paths. With 5 buffers and one buffer between the
+# groups, the inputs of the far tiles missed the repair's hold margin by up
+# to 10 ps at FF (run P26). With these, every stream bit keeps at least 7 ps
+# above it in both modes, and one buffer more or fewer here moves the top's
+# hold buffers by less than 100 (runs P31 to P33).
 set strip_delay $::env(TOP_STRIP_DELAY)
 set strip_nets {}
 foreach net $tap_nets iterm $tile_pins x $pin_x index [lsearch -all $pin_x *] {
