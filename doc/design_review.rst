@@ -175,9 +175,11 @@ Changes after the review
 ------------------------
 
 Changes to the plan were made during the trial netlist, C4 after the
-first four-state reset runs, C5 after the first routed top and C6 in the
-closing runs. Each was read against the failing cases
-above and against the requirements, and none reopens a finding.
+first four-state reset runs, C5 after the first routed top, C6 in the
+closing runs and C7 and C8 for release 1.2. Each was read against the
+failing cases above and against the requirements, and none reopens a
+finding. C7 and C8 change the clocking, so they had a review round of their
+own (below).
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +265,101 @@ above and against the requirements, and none reopens a finding.
        the same data later by the delay only.
      - tile and top sign-off runs (T12, P20); flat timing of the routed
        block
+   * - C7
+     - The tile's stages 0 to 3 and its event register keep the tile tree's
+       arrival, the clock gates of every later stage take two more buffers
+       and the output register's three, and the top's strip taps hold back
+       by seven buffers instead of four. The stream's hold at the tile
+       boundary is then set by the clock rather than by hold buffers, with
+       room for the reference register at either end of the strip (runs
+       P22 to P33).
+     - None. The port budgets and constraints are as before. The paths
+       from stage 3 into stage 4's shifter gain setup and lose hold by the
+       offset, and the tile signs off with +48.9 ps of setup and +7.0 ps of
+       hold (T17).
+     - tile and top sign-off runs; flat timing; ``make clock-groups``;
+       ``make top-robustness``
+   * - C8
+     - ``clk_cfg`` has a trunk of its own from the divider's gate, with a
+       root buffer beside the gate and taps beside ``clk_core``'s, held
+       back by one buffer fewer. Before, the tree builder's tree from the
+       gate scaled with the corner unlike the trunk, and moved the shift
+       mode's mean arrival 3.5 ps from the functional one at FF (P22).
+     - None. R6, S4 and C4 hold, since the divider and its gate are as
+       before. The shift mode's mean lies 2.0 ps (FF) and 2.7 ps (SS) from
+       the functional one (P31).
+     - top sign-off runs in both modes; bench runs ``+test=cfg_reset`` and
+       ``+test=registers`` on the RTL
+
+Review of C7 and C8
+-------------------
+
+The changed sections of the plan (Clock, Timing closure, and the parts of
+Port budgets and Planned size that refer to them) were read by a reviewer
+who had no part in them, with only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The plan said that the MAC cluster's clock must match the mean of
+       the tiles' port registers. These are now clocked on purpose ahead
+       of and behind the strip's mean, and a cluster clock that matched the
+       input stage would come 13 to 21 ps before the sign-off reference at
+       FF, more than the inputs' hold of +17.2 ps.
+     - high
+     - The plan and the integration notes name the strip's mean, the
+       register that sign-off counts from, as the clock to match, and give
+       the stream's hold at sign-off as the bound on how far the cluster's
+       and the writers' clocks may stray.
+     - top sign-off run (P31); integration notes, Clocks
+   * - K2
+     - The room for a reference register at either end of the strip rested
+       on a single move seen between P25 and P26 and on builds that moved
+       the strip by one buffer.
+     - medium
+     - The layout's reading of the stream bits before the repair after
+       routing was taken again with the reference forced to the register
+       nearest the mean in the strip's west end (port 0) and in its east
+       end (port 6). Every stream bit stays at least 13.9 ps above the
+       margin (inputs +18.9 and +19.0 ps, outputs +25.6 and +32.6 ps).
+     - ``runs/boundary_clock.rst``
+   * - K3
+     - At SS the three strip buffers should take about 38 ps from the
+       inputs' setup and give as much to the event paths into the
+       counters' gates, but ``in_valid`` fell only from +95.4 to +87.5 ps
+       and the event paths rose only from +11.9 to +12.5 ps.
+     - medium
+     - None. The figures are measured, not derived. On P31's worst event
+       path (``u_tile_1/evt_dropped[1]`` into port 1's gate) the gate's
+       clock comes 48 ps later than on P22's (tile 5), but the data comes
+       35 ps later: the trunk reaches the tile's pin 23 ps later and the
+       tile's arc to the pin is 12 ps longer. The setup repair sizes a path
+       only to its margin. The ``in_valid`` paths were not traced.
+     - flat setup at flip-flops and clock gates (P31)
+   * - K4
+     - The first session after routing times FF alone, so a hold buffer
+       that it adds can break setup at SS unseen.
+     - medium
+     - The functional session with both corners follows it and repairs
+       setup at SS, and sign-off reads the result in every mode and
+       corner (top setup at flip-flops and clock gates +12.5 ps, hold
+       +4.9 ps, P31).
+     - top sign-off run
+   * - K5
+     - Several statements disagreed with the change: the count of clock
+       group buffers, the output register's third buffer, the run behind
+       the 3,476 output hold buffers, the sign of the largest hold
+       difference between the layout and sign-off, and a sentence that no
+       register was clocked apart for its pin timing.
+     - low
+     - The plan states each as built, and says that sign-off's clock check
+       asks for no register to be listed apart.
+     - the plan
+

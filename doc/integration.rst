@@ -5,7 +5,7 @@ These notes are for the chip team that places Carvel-SRE beside the MAC and
 decrypt cluster and the packet-buffer writers. The ports and registers are
 specified in the interface document (Carvel-SRE interface), and the floorplan
 and budgets in the plan (Carvel-SRE plan). Figures come from the signed-off
-layouts of runs T12 (tile) and P22 (top) unless a row names another run.
+layouts of runs T17 (tile) and P31 (top) unless a row names another run.
 
 Placement and pins
 ------------------
@@ -68,7 +68,7 @@ the ``clk_core`` pin matches that mean at each corner, within the skew that
 the block keeps among its port registers. The budgets are then 425 ps for
 inputs and 470 ps for outputs, each with a minimum of 0.
 
-.. list-table:: Clock latency from the ``clk_core`` pin (flat, run P22)
+.. list-table:: Clock latency from the ``clk_core`` pin (flat, run P31)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -77,30 +77,33 @@ inputs and 470 ps for outputs, each with a minimum of 0.
      - TT
      - FF
    * - register that the port budgets count from, early to late arrival
-     - 443 to 509 ps
-     - 345 to 395 ps
-     - 293 to 335 ps
+     - 490 to 564 ps
+     - 383 to 439 ps
+     - 326 to 373 ps
    * - each tile's registers, latest arrival
-     - 513 to 522 ps
+     - 567 to 578 ps
      -
      -
    * - latest register, ``clk_core`` (limit 595 ps at SS)
-     - 536.7 ps
-     - 415.7 ps
-     - 353.9 ps
+     - 579.4 ps
+     - 454.7 ps
+     - 388.9 ps
    * - latest register, ``clk_cfg`` (limit 714 ps at SS)
-     - 535.6 ps
-     - 407.1 ps
-     - 336.7 ps
+     - 576.2 ps
+     - 445.6 ps
+     - 377.8 ps
    * - skew over all tiles' registers (limit 100 ps)
-     - 33.9 ps
-     - 25.4 ps
-     - 23.8 ps
+     - 80.5 ps
+     - 63.3 ps
+     - 53.7 ps
 
-Sign-off's ``at_mean_arrival`` procedure takes one of the strip's counter registers as the
-reference at each corner (``u_port_3.u_bytes.high[12]`` at SS,
-``u_port_3.u_bytes.low[5]`` at TT, ``u_port_3.u_dropped.high[20]`` at
-FF). The MAC cluster and the writers should match its arrival.
+Sign-off's ``at_mean_arrival`` procedure takes one of the strip's counter
+registers as the reference at each corner (``u_port_2.u_runt.high[36]`` at
+SS, ``u_port_3.u_protocol.high[27]`` at TT, ``u_port_3.u_passed.high[9]`` at
+FF). The MAC cluster and the writers should match its arrival. Inside each
+tile the input stage is clocked 13 to 21 ps before that mean at FF and the
+output register 1 to 9 ps after it (plan, Clock), so a cluster clock within
+a few picoseconds of the reference leaves the stream's hold to the block.
 
 Resets
 ------

@@ -368,16 +368,18 @@ Planned size
 ~~~~~~~~~~~~
 
 The requirements estimate 26,000 instances a tile and 11,000 at the top,
-about 219,000 placed in all. The signed-off layouts have 32,854 a tile and
-34,609 at the top, 297,441 in all (runs T12 and P20), taps, fill and decap
-aside. The tables give each cause. ``FIFO_DEPTH`` stays at 3, which the
-queue derivation needs, and no logic was cut or added to move the count.
-``make check-instances`` holds each level to these counts within 2% and
-prints the estimate beside them, so that later growth is seen. The top of
-run P22, whose scan chains end beside their ports (see Test), has 34,652,
-43 more than P20, which the repair after that step added.
+about 219,000 placed in all. The layouts of runs T17 and P31 have 32,664 a
+tile and 27,518 at the top, 288,830 in all, taps, fill and decap aside. The
+tables give each cause. ``FIFO_DEPTH`` stays at 3, which the queue
+derivation needs, and no logic was cut or added to move the count. ``make
+check-instances`` holds each level to these counts within 2% and prints the
+estimate beside them, so that later growth is seen. Releases 1.0 and 1.1
+(runs T12, P20 and P22) had 32,854 a tile and 34,609 and 34,652 at the top,
+297,484 in all. The difference is the top's hold buffers: the repair no
+longer pads ends that meet its margin, and the clock arrival at the tile
+boundary leaves the stream no hold to repair (see Timing closure and Clock).
 
-.. list-table:: Tile instances (run T12)
+.. list-table:: Tile instances (run T17)
    :header-rows: 1
    :widths: 44 14 42
 
@@ -392,26 +394,31 @@ run P22, whose scan chains end beside their ports (see Test), has 34,652,
        travel with stage 3), mask generator 659, locator 641, input register
        545, shifter 540
    * - logic from synthesis, clock gates and ties
-     - 22,041
+     - 22,029
      - about 20,700, the rest of the estimate
    * - port buffers
      - 1,104
      - 526 of them are hold delay cells at the stream inputs; 16 buffer the
        scan chains' ends
    * - hold buffers
-     - 678
-     - mostly on the shift paths between flip-flops
+     - 344
+     - 322 on scan hops, 19 at other ports, 3 in front of registers (678 in
+       T12)
    * - repair buffers and resized cells
-     - 1,488
+     - 1,487
      -
    * - clock tree
      - 506
      -
+   * - clock group buffers
+     - 157
+     - two in front of each of 65 clock gates after stage 3, three in
+       front of each of the output register's nine (see Clock)
    * - total
-     - 32,854
+     - 32,664
      - 26,000
 
-.. list-table:: Top instances (run P20)
+.. list-table:: Top instances (run P31)
    :header-rows: 1
    :widths: 44 14 42
 
@@ -423,66 +430,71 @@ run P22, whose scan chains end beside their ports (see Test), has 34,652,
      - 3,192 in the eight ports' counters and configuration, 99 in the AXI
        slave, 18 in the divider and reset synchronizers
    * - logic from synthesis, clock gates and ties
-     - 10,651
+     - 10,491
      -
    * - port buffers
      - 8,494
      - 4,216 hold delay cells at the stream inputs, 4,176 buffers at the
        stream outputs, 102 at the other ports
    * - hold buffers
-     - 7,599
-     - 3,450 in front of the tiles' stream inputs, 2,148 behind their
-       stream outputs (the shift mode's mean arrival asks for most of
-       these), about 1,200 at the strip's registers and 715 on the scan hops
+     - 605
+     - 310 on the scan hops, 197 at the other ports, 98 in front of the
+       strip's registers, none at the stream pins (7,641 in P22, 5,560 of
+       them at the stream pins)
    * - repair buffers and resized cells
-     - 3,896
+     - 3,866
      -
    * - clock tree
-     - 530
+     - 525
      -
-   * - clock trunk
-     - 66
-     - the buffers and repeaters of the trunk along the strip
+   * - clock trunks
+     - 164
+     - the buffers and repeaters of the ``clk_core`` and ``clk_cfg`` trunks
+       along the strip and their taps' delay buffers
    * - lockup latches
      - 64
      - eight chains leave each of eight tiles
    * - total
-     - 34,609
+     - 27,518
      - 11,000
 
 The estimate counted the datapath's logic well but had a fifth fewer
 flip-flops and no allowance for the cells that timing adds at this clock.
 The top's own logic is about 14,000 cells, near its estimate. Its count is
 set by the 8,392 stream pins, each of which needs a cell in the top because
-sign-off reads the tiles by their timing models, and by the hold delay that
-the stream needs at FF where the trunk reaches the tiles' registers later
-than the mean arrival that the port budgets count from. Up to run P9 each
-stream bit had a plain buffer in the top and one in the tile, and the top
-added hold buffers behind its own, 308,130 instances in all (runs T7 and P9,
+sign-off reads the tiles by their timing models. Up to run P9 each stream
+bit had a plain buffer in the top and one in the tile, and the top added
+hold buffers behind its own, 308,130 instances in all (runs T7 and P9,
 ``runs/top_stream_buffers.rst``).
 
 Port budgets
 ------------
 
 The top's stream budgets (425 ps in, 470 ps out) count from the mean clock
-arrival at the port registers, at every corner, as do the tile's. The
-registers that take and drive the stream are the tiles' own input and output
-registers, so the MAC cluster and the writers must see a clock whose latency
-matches the mean latency of these registers, within the skew that sign-off
-allows at port registers. The integration notes state the figure once the
-tree is built.
+arrival of the top's own registers, those of the strip, at every corner, and
+the tile's count from the tile's own mean. The registers that take and drive
+the stream are the tiles' input and output registers, which are clocked on
+purpose ahead of and behind that mean (see Clock). The MAC cluster and the
+writers must therefore see a clock whose latency matches the strip's mean,
+the register that sign-off counts from, and not the tiles' port registers.
+The stream's hold at sign-off bounds how far they may stray: in run P31 the
+inputs keep +17.2 ps at FF, so the cluster's clock may come at most that much
+early, and the outputs +58.6 ps, so the writers' may come at most that much
+late. The integration notes give the figures.
 
 The tile's budgets are the top's plus what the top spends between its pins
 and the tile's, measured on the routed top at SS over every stream bit. Each
 stream pin has one buffer inside the tile and one cell in the top, because
 sign-off reads the tile by its timing model and wants a buffer between every
 top port and the tile pin behind it. On the way in, the top's cell is a
-small hold delay cell, since at FF the trunk reaches the tiles' input
-registers later than the mean arrival that the budget counts from, and the
-bits need hold delay there anyway. The tile's own buffer on every stream
-input but ``in_valid`` is a larger hold delay cell, which gives most of that
-delay once in each tile (record of runs T8 to T11). What the top spends is
-therefore mostly hold delay, which is slow at SS. Paths between the strip's
+small hold delay cell, chosen while the trunk reached the tiles' input
+registers later than the mean arrival that the budget counts from, at FF.
+The tile's own buffer on every stream input but ``in_valid`` is a larger
+hold delay cell, which gives most of that delay once in each tile (record of
+runs T8 to T11). What the top spends is therefore mostly hold delay, which
+is slow at SS. Since run P23 the input stage is clocked ahead of that mean
+(see Clock), and the delay cells stay, so that the stream's hold does not
+rest on the clock offset alone. Paths between the strip's
 registers and the tile have a whole ``clk_core`` period, because every
 ``clk_cfg`` edge is a ``clk_core`` edge.
 
@@ -526,8 +538,8 @@ the layout times its own copy of the functional constraints. In that copy
 ``scan_en`` is free, so that hold repair sees the shift paths, but its setup
 is cut, because the enable is static in functional operation and sign-off
 times shift at 10 ns. At the top the copy also holds the AXI inputs to the
-hold requirement of the shift mode, in which the slave's registers take
-``clk_core`` late through the divider's open gate.
+hold requirement of the shift mode, in which they count from the mean
+arrival of all registers rather than of ``clk_cfg``'s.
 
 Before routing, the top's copy counts the stream inputs 25 ps later for
 hold, which leaves their hold delay to the repair after routing. The 4,216
@@ -540,23 +552,35 @@ so the allowance corrects no model.
 
 After routing, a step on the routed database moves each scan chain's end
 beside its ``scan_out`` port (see Test). The top is then repaired on
-extracted wires from the real constraints, first in a functional session
-and then in a shift session,
-whose mean clock arrival differs. Both sessions route the nets that they
-change and take back a round that makes timing worse. The shift session
-repairs no slew or capacitance. Its repair of them used to buffer the tiles'
+extracted wires from the real constraints in three sessions: a functional
+one with FF alone, for hold, then a functional one with both corners, then a
+shift session. With both corners loaded the port budgets count from the
+register nearest the mean over both, while sign-off reads one corner at a
+time, and at FF that read hold at the tiles' ``scan_in`` pins 4.7 ps better
+than sign-off did (run P24). Each session routes the nets that it changes
+and takes back a round that makes timing worse. The shift session repairs
+no slew or capacitance. Its repair of them used to buffer the tiles'
 event outputs, whose setup it times only at 10 ns, and took 17 ps from the
 event paths into the counters' clock gates (run P9), which the functional
 session had closed.
+
+Hold repair, before routing and after it, keeps no slack above its margin.
+The layout tool otherwise pads ends that already meet the margin, and on the
+top of run P22 that padding placed most of the 7,641 hold buffers, 2,031 of
+them at stream outputs with 32 ps of hold in hand
+(``runs/boundary_baseline.rst``).
 
 The margins of the repair follow the measured difference between the
 layout's timing and sign-off's on the same routed database (run P9). On
 extracted wires the layout reads setup at most 5.1 ps better than sign-off,
 at the stream inputs, where it counts the port budgets from a reference
 register 7 ps early, so setup repair aims 6 ps above zero. Hold repair after
-routing aims 5 ps above zero. The largest difference seen on hold was 6.2 ps,
-on a tile's configuration input with 19.4 ps to spare at sign-off; at the
-stream inputs the layout reads hold 0.7 to 6.4 ps worse than sign-off.
+routing aims 5 ps above zero. The largest difference seen on hold was on a
+tile's configuration input, which the layout read 6.2 ps better than
+sign-off did, with 19.4 ps to spare at sign-off; at the stream inputs the
+layout read hold 0.7 to 6.4 ps worse than sign-off (run P9). Since the
+repair no longer pads, an end at the margin keeps what the margin gives,
+and sign-off's least hold at the top is +4.9 ps (run P31).
 
 Sign-off times the top with the tiles as their Liberty models. ``make
 flat-timing`` times the flat layout in both modes at every corner and splits
@@ -570,19 +594,122 @@ The ``clk_core`` pin is at the south-west corner. A trunk runs east along the
 strip to each tile's clock pin at the middle of its south edge and to the
 strip's registers, balanced at the taps. The trunk is a tree of SLVT buffers
 on a rule of double width and spacing, with repeaters at most 80 um apart.
-Each strip tap is held back by four buffers, so that the strip's registers
-see the clock when the tiles' registers do, and the divider's gate has a
-branch of its own from the root. Insertion from the corner pin must be at
-most 595 ps for ``clk_core`` and 714 ps for ``clk_cfg``, and the skew across
-all tiles at most 100 ps. We budgeted about 150 ps for a tile's own tree; the
-routed tile takes 185 ps at SS from its pin (run T7).
+The divider's gate hangs on the root, and ``clk_cfg`` has a trunk of its own
+below it, built the same way two rows lower, with taps beside those of
+``clk_core``. Insertion from the corner pin must be at most 595 ps for
+``clk_core`` and 714 ps for ``clk_cfg``, and the skew across all tiles at
+most 100 ps. We budgeted about 150 ps for a tile's own tree; the routed tile
+took 185 ps at SS from its pin (run T7), before its later stages were held
+back by two and three buffers.
 
-``make clock-insertion`` measures these on the flat layout, the top's netlist
-with the eight tiles' netlists and every level's extracted parasitics, one
-corner a session. Times are late arrivals from the corner pin with the SDC's
-5% late derate.
+Arrival at the tile boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Clock insertion and skew on the flat layout (run P9)
+The stream's port budgets count from the mean clock arrival of the strip's
+registers, with minimum delays of 0 and 8 ps of hold uncertainty. The
+registers that take and drive the stream are the tiles' own, so the clock
+arrival of a tile's input stage against that mean sets the hold of every
+stream input, and that of its output register the hold of every output.
+Until release 1.1 the top repaired this bit by bit. At FF the input stage's
+latest registers came 8 to 15 ps after the mean and the output register
+3 ps before it to 4 ps after it (run P22, ``runs/boundary_baseline.rst``),
+and 3,529 hold buffers stood in front of the stream inputs.
+
+The budgets count from one register, the one nearest the mean, which may
+stand at either end of the strip. For a tile at the other end the two clock
+paths then share only the trunk up to its middle, and the 5% derates act on
+the rest of both. Between runs P25 and P26, which differ in one clock gate
+of the tile, that register moved from the strip's east end to its west end,
+and the least hold of a stream input before the repair after routing fell
+from +14.1 to -5.3 ps at FF. The arrival is therefore set with room for
+either end, by two means:
+
+- Inside the tile, stages 0 to 3 and the event register keep the tree's own
+  arrival, and the clock gates of every later stage take their clock
+  through two more SLVT buffers (``flow/tile/clock_groups.tcl``). The data
+  word passes stages 0 to 3 as plain register copies, so the early group
+  holds them together, and its paths into stage 4's shifter gain the
+  offset. The event register stays early because its outputs end at the
+  counters' clock gates in the strip, the top's least setup.
+- At the top the strip taps are held back by seven buffers instead of four,
+  so that the strip's mean falls between the two groups.
+
+The two buffers and the seven follow from the baseline. At FF one SLVT
+buffer is about 8.5 ps, and the input stage's latest registers stood up to
+15 ps after the mean (P22), with some 20 ps more to allow for a reference
+register at the far end of the strip, while the outputs had 27 ps of hold to
+spare before the repair. Three strip buffers move the mean about 25 ps later
+against the input stage, and two buffers after stage 3 keep the later
+stages near the mean. The output register takes a third (see below).
+
+The output register takes one buffer more than the rest of the later
+stages. Without it, with the strip taps one buffer later than now (run P29,
+on tile T16), the repair at global route read the outputs under its margin
+and put 3,476 hold buffers on them.
+
+With these, at FF the input stage's latest registers come 13 to 21 ps before
+the strip's mean, and the output register's mean 1 to 9 ps after it, in the
+flat timing of run P31. Before the repair after routing every stream bit then
+keeps at least 7 ps of hold above the repair's margin of 5 ps in both modes
+(12.1 ps at the worst input, 12.9 ps at the worst output), in the layout's
+own reading with one corner loaded as sign-off reads it. One strip buffer
+fewer or more gives the top 685 and 590 hold buffers against 605 (runs P32
+and P33). The cost falls on setup and insertion. The inputs' setup at SS
+keeps 87.5 ps or more at the tiles' ``in_valid`` pins (+95.4 ps in P22),
+the event paths into the counters' gates keep 12.5 ps (+11.9 ps in P22), and
+insertion rises to 579.4 ps against the limit of 595. The trunk reaches the
+eight tile pins within 8.4 ps at FF. Trimming that spread would need a delay below one buffer, and each
+tile's input stage already spreads over 8 ps inside, so the trunk was left
+as built.
+
+The offsets are made for the pin timing of the stream, but sign-off's clock
+check, which bounds the port registers at 5% of the period around each
+level's mean arrival, asks for no register to be listed apart: in T17 the
+tile's port registers lie within 35.1 ps of the tile's mean at SS, against
+its bound of 47.2 ps, the input stage being the earliest.
+
+``clk_cfg`` and the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the shift mode every register takes ``clk_core``, the ``clk_cfg``
+registers through the divider's open gate, so the port budgets count from the
+mean over all registers. Until run P22 the tree builder spread ``clk_cfg``
+from the gate over the whole strip, with LVT buffers and thin wires that scale
+with the corner unlike the trunk. Its registers came 20.4 ps before the
+strip's ``clk_core`` registers at FF and 7.2 ps before them at SS, and the
+shift mode's mean lay 3.5 ps before the functional one at FF. Since run P25
+``clk_cfg`` reaches its registers through a trunk of the same design. The
+gate drives only a root buffer beside it, as the pin does, and each
+``clk_cfg`` tap is held back by one buffer fewer than the strip taps. With
+five strip buffers and three in the ``clk_cfg`` taps, the two clocks' means
+lay within 1 ps of each other at FF and at SS, and so did the two modes'
+means (P25). The strip's own trees are deeper in some builds than in others,
+which the ``clk_cfg`` trunk can't follow. With seven strip buffers and five
+in the ``clk_cfg`` taps, ``clk_cfg`` came 13 ps before ``clk_core`` at FF and
+18 ps at SS (P30), and with six 10 and 14 ps (P31), so the shift mode's mean
+lies 2.0 ps before the functional one at FF and 2.7 ps at SS, against 3.5
+and 0.7 ps in P22. Every stream bit keeps its hold above the margin in both
+modes, so this costs no hold buffers.
+
+Hold in the scan capture cycle (``scan_mode`` on, ``scan_en`` off) is timed
+by the functional mode. The same trees clock every register in both, and the
+divider's gate passes each ``clk_core`` edge with the same delay whether its
+test pin holds it open or the divider enables it. Every ``clk_cfg`` edge is a
+``clk_core`` edge, so each launch and capture of the capture cycle between
+the two clock groups is one that the functional mode also checks for hold,
+on the same paths with the same arrivals, and between registers of one group
+the checks are the same ones.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+``make clock-insertion`` measures insertion and skew on the flat layout, the
+top's netlist with the eight tiles' netlists and every level's extracted
+parasitics, one corner a session. Times are late arrivals from the corner pin
+with the SDC's 5% late derate. ``make clock-groups`` gives each tile
+register group's mean and latest arrival against the strip's mean.
+
+.. list-table:: Clock insertion and skew on the flat layout (run P31)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -592,20 +719,20 @@ corner a session. Times are late arrivals from the corner pin with the SDC's
      - skew over all tiles (100)
      - spread at tile pins
    * - SS
-     - 540.4 ps
-     - 541.0 ps
-     - 44.2 ps
-     - 12.0 ps
+     - 579.4 ps
+     - 576.2 ps
+     - 80.5 ps
+     - 9.8 ps
    * - TT
-     - 419.3 ps
-     - 409.7 ps
-     - 38.9 ps
-     - 10.6 ps
+     - 454.7 ps
+     - 445.6 ps
+     - 63.3 ps
+     - 8.8 ps
    * - FF
-     - 356.4 ps
-     - 336.0 ps
-     - 35.9 ps
-     - 10.0 ps
+     - 388.9 ps
+     - 377.8 ps
+     - 53.7 ps
+     - 8.4 ps
 
 Power grid and IR drop
 ----------------------

@@ -400,6 +400,106 @@ Commits name the RTL and scripts that the run used.
      -
      - 0
      - 297,484 instances; every project check passes
+   * - B1
+     - both
+     - 71615b5
+     - T12 and P22 rebuilt on a new machine; the baseline of the boundary (see ``boundary_baseline.rst``)
+     - tile +59.3; top met
+     - 0
+     - tile +9.1, top +12.3 (FF)
+     -
+     -
+     - 297,484 instances, 7,641 hold buffers at the top
+   * - T13, P23
+     - both
+     - 92fb606 + changes
+     - routed; no padding at the top, one buffer after stage 3, strip taps of 5, ``clk_cfg`` trunk
+     - met
+     - 0
+     - top +5.8 (FF)
+     -
+     -
+     - 291,411 instances
+   * - T14, P24
+     - both
+     - 92fb606 + changes
+     - routed; no padding in the tile, ``clk_cfg`` root buffer
+     - tile +62.2; top met
+     - 0
+     - tile +6.0, top +0.3 (FF)
+     -
+     -
+     - 288,338 instances
+   * - P25
+     - top
+     - 92fb606 + changes
+     - routed; ``clk_cfg`` taps two short, hold session at FF
+     - met
+     - 0
+     - +4.7 (FF)
+     -
+     -
+     - 287,564 instances
+   * - T15, P26
+     - both
+     - 92fb606 + changes
+     - routed; event register early, 1,008 hold buffers at the stream inputs
+     - tile +57.8; top met
+     - 0
+     - tile +7.1, top +3.0 (FF)
+     -
+     -
+     - 288,272 instances
+   * - T16, P27
+     - both
+     - 92fb606 + changes
+     - routed; two buffers after stage 3, strip taps of 7
+     - tile +50.8; top met
+     - 0
+     - tile +6.8, top +5.2 (FF)
+     -
+     -
+     - 288,939 instances
+   * - P28, P29
+     - top
+     - 92fb606 + changes
+     - routed; P27 with strip taps of 6 and 8
+     - 
+     -
+     -
+     -
+     -
+     - 775 and 4,104 hold buffers
+   * - T17, P30
+     - both
+     - 92fb606 + changes
+     - routed; three buffers at the output register
+     - tile +48.9; top met
+     - 0
+     - tile +7.0, top +6.2 (FF)
+     -
+     -
+     - 288,829 instances
+   * - P31
+     - top
+     - 754eb70
+     - routed; ``clk_cfg`` taps one short; the final layout (see ``boundary_clock.rst``)
+     - met
+     - 0
+     - +4.9 (FF)
+     -
+     -
+     - 288,830 instances with T17, 605 hold buffers at the top
+   * - P32, P33
+     - top
+     - 754eb70
+     - routed; P31 with strip taps of 6 and 8
+     -
+     -
+     -
+     -
+     -
+     - 685 and 590 hold buffers
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
@@ -407,4 +507,5 @@ Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of
 ``project_checks.rst`` (T7, P9), ``top_power.rst`` (P10),
 ``release_signoff.rst`` (R1), ``top_correlation.rst`` (P9), ``ir_maps.rst`` (T12, P20),
 ``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20, P22), ``block_power.rst`` (T12, P20, P22), ``release_1_0.rst`` (R2),
-``chain_ends.rst`` (P21, P22), ``release_1_1.rst`` (R3).
+``chain_ends.rst`` (P21, P22), ``release_1_1.rst`` (R3), ``boundary_baseline.rst`` (B1),
+``boundary_clock.rst`` (T13 to T17, P23 to P33).
