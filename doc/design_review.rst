@@ -288,8 +288,8 @@ own (below).
      - None. R6, S4 and C4 hold, since the divider and its gate are as
        before. The shift mode's mean lies 2.0 ps (FF) and 2.7 ps (SS) from
        the functional one (P31).
-     - top sign-off runs in both modes; bench runs ``+test=cfg_reset`` and
-       ``+test=registers`` on the RTL
+     - top sign-off runs in both modes; flat timing of the routed block;
+       ``make clock-insertion``
 
 Review of C7 and C8
 -------------------

@@ -323,6 +323,37 @@ top then has 685 and 590 hold buffers, against 605 (P32, P33).
 P22's rows were read with both corners loaded, before the hold session at FF
 existed; the others with FF alone.
 
+The reference register at either end
+------------------------------------
+
+The register that sign-off counts from is the one nearest the mean, so a
+later change may move it anywhere along the strip. On P31 the layout's
+reading of the stream bits before the repair after routing was taken again
+with the reference forced, in a copy of the layout's functional constraints
+made for the purpose (not kept), to the register nearest the mean at FF in
+port 0, at the west end, and in port 6, near the east end (port 7 has none
+within 6.8 ps of the mean):
+
+.. list-table:: Stream bits with the reference forced (P31, FF alone, margin 5 ps)
+   :header-rows: 1
+   :widths: 30 16 16 19 19
+
+   * - reference
+     - inputs under the margin
+     - worst input
+     - outputs under the margin
+     - worst output
+   * - ``u_port_0.u_runt.high[8]``
+     - 0
+     - +18.9 ps
+     - 0
+     - +25.6 ps
+   * - ``u_port_6.u_passed.low[3]``
+     - 0
+     - +19.0 ps
+     - 0
+     - +32.6 ps
+
 Results of T17 and P31
 ----------------------
 
