@@ -22,7 +22,9 @@ pin and the die pin at a stream output, one that ends at a scan input, a
 tile's ``scan_in`` pin or a lockup latch on a scan hop, one with another die
 or tile port at either end at the other ports, and the rest in front of the
 strip's registers. Netlists written from the saved stage databases tell which
-step added each buffer.
+step added each buffer. The script stops with exit status 2 on a netlist without
+hold buffers (the synthesized top) and on a missing file, rather than
+report zero.
 
 Before routing, the flow repairs hold in its own copy of the functional
 constraints (``scan_en`` free, so that shift paths are seen) with SS and FF

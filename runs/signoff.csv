@@ -3,7 +3,7 @@ carvel_tile,bench_cycles,2752
 carvel_tile,bench_line_gbps,400.17
 carvel_tile,bench_virus_end_ns,1249.9
 carvel_tile,bench_virus_start_ns,66.432
-carvel_tile,cell_area_um2,5228.33
+carvel_tile,cell_area_um2,5222.56
 carvel_tile,core_area_um2,10285.2
 carvel_tile,die_area_um2,10597.3
 carvel_tile,excepted_endpoints,0
@@ -19,7 +19,7 @@ carvel_top,bench_cycles,2752
 carvel_top,bench_line_gbps,400.17
 carvel_top,bench_virus_end_ns,1249.9
 carvel_top,bench_virus_start_ns,66.432
-carvel_top,cell_area_um2,3929.15
+carvel_top,cell_area_um2,3409.12
 carvel_top,core_area_um2,100777
 carvel_top,die_area_um2,102475
 carvel_top,excepted_endpoints,12
