@@ -136,7 +136,7 @@ centre of each pad). The static IR drop limit of 3% of 0.7 V at 1.25 times
 the virus power is shared as 0.8% to each tile and 1.6% to the top at virus
 power.
 
-.. list-table:: Static drop at virus power (runs T12 and P22)
+.. list-table:: Static drop at virus power (runs T17 and P31)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -144,11 +144,11 @@ power.
      - tile (limit 0.8%)
      - top (limit 1.6%)
    * - VDD
-     - 0.369% (2.58 mV)
-     - 0.889% (6.22 mV)
+     - 0.347% (2.43 mV)
+     - 0.910% (6.37 mV)
    * - VSS
-     - 0.380% (2.66 mV)
-     - 0.854% (5.98 mV)
+     - 0.359% (2.52 mV)
+     - 0.850% (5.95 mV)
 
 Added, and at 1.25 times the virus power, the two levels drop at most
 11.0 mV (1.57%) against 21 mV.

@@ -18,10 +18,10 @@ The layout tool's hold repair also pads ends that already meet its margin.
 In P22 that padding, not a failing check, placed most of the top's hold
 buffers: at global route 163 ends were under the margin and 2,519 buffers
 went in, and after routing 2,137 and 2,187 buffers went in for 103 and 32
-ends. Repeating the repair after routing of P22 with ``-hold_missed_only``
+ends. Repeating the repair after routing of P22 with the padding turned off
 added 111 and 34 buffers instead. From run P23 both levels repair hold that
-way, before routing and after it (``tools/hold_repair.tcl``,
-``tools/routed_repair.tcl``). The tile's hold buffers fell from 678 to 240 in
+way, before routing and after it (the option is set in ``tools/``, see
+``tools/README.rst``). The tile's hold buffers fell from 678 to 240 in
 T14, and its sign-off hold from +9.1 to +6.0 ps. The flat timing of the top
 with its tiles then read +6.0 ps inside the tiles, so the tile's margin of
 8 ps still covers the difference between the two readings.

@@ -500,6 +500,16 @@ Commits name the RTL and scripts that the run used.
      -
      -
      - 685 and 590 hold buffers
+   * - R4
+     - both
+     - 336d9f2
+     - ``make signoff`` from a clean checkout: tile SIGNOFF PASS; top SIGNOFF FAIL on the record of its cell area alone (see ``release_1_2.rst``); stopped
+     - tile +48.9; top met
+     - 0
+     - tile +7.0, top +4.9 (FF)
+     -
+     - 0
+     - layouts equal to T17 and P31
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
@@ -508,4 +518,4 @@ Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of
 ``release_signoff.rst`` (R1), ``top_correlation.rst`` (P9), ``ir_maps.rst`` (T12, P20),
 ``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20, P22), ``block_power.rst`` (T12, P20, P22), ``release_1_0.rst`` (R2),
 ``chain_ends.rst`` (P21, P22), ``release_1_1.rst`` (R3), ``boundary_baseline.rst`` (B1),
-``boundary_clock.rst`` (T13 to T17, P23 to P33).
+``boundary_clock.rst`` (T13 to T17, P23 to P33), ``release_1_2.rst`` (R4, R5).
