@@ -1,5 +1,5 @@
-Bench power over the whole block (T12, P20, P22)
-================================================
+Bench power over the whole block (T12, P20, P22, T17, P31)
+==========================================================
 
 The block draws the sum of its eight tiles and the top's own cells, and the
 virus has to be the heaviest run for every one of them. ``make
@@ -287,3 +287,49 @@ under the virus against 13.778 mW. The self-test on these results
 ``make handoff HANDOFF_RUN=P22 POWER=build/power_p22`` then
 wrote the 37 files of the hand-off from this build, with the virus
 activity of this run, in 4.4 minutes.
+
+Runs T17 and P31 (release 1.2)
+------------------------------
+
+``make signoff`` now ends with ``make power-compare-block``, and the release
+run R5 ran it on T17 and P31 with ``POWER_JOBS=8`` (40 minutes). It
+passed::
+
+    u_tile_0: The virus run draws the most: 26.249 mW, against 12.450 mW for test=overflow
+    u_tile_1: The virus run draws the most: 25.692 mW, against 12.492 mW for test=overflow
+    u_tile_2: The virus run draws the most: 25.927 mW, against 12.839 mW for test=overflow
+    u_tile_3: The virus run draws the most: 25.803 mW, against 12.645 mW for test=overflow
+    u_tile_4: The virus run draws the most: 25.379 mW, against 12.792 mW for test=queue
+    u_tile_5: The virus run draws the most: 25.801 mW, against 12.582 mW for test=queue
+    u_tile_6: The virus run draws the most: 26.853 mW, against 12.897 mW for test=overflow
+    u_tile_7: The virus run draws the most: 27.058 mW, against 12.956 mW for test=overflow
+    top: The virus run draws the most: 13.034 mW, against 8.147 mW for test=overflow
+    The virus run draws the most in every part and in total: 221.796 mW, against 108.179 mW for test=overflow (105.0% more)
+
+.. list-table:: Virus and sustained runs against release 1.1 (mW)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - part
+     - run
+     - T12, P22
+     - T17, P31
+   * - tile on its own (``make power-compare``)
+     - virus, next, sustained
+     - 25.732, 11.984, 11.607
+     - 26.186, 12.437, 12.091
+   * - top's own cells (``make power-compare-top``)
+     - virus, next, sustained
+     - 13.787, 8.376, 6.424
+     - 13.034, 8.147, 6.530
+   * - whole block
+     - virus, next, sustained
+     - 219.042, 104.785, 99.58
+     - 221.796, 108.179, 103.555
+
+Each tile draws 0.45 to 0.48 mW more in every run. Its only added cells that
+switch in every run, whatever the stream does, are the 157 clock buffers in
+front of its later stages; the power was not split cell by cell. The top's
+own cells draw 0.75 mW less under the virus, with 7,036 fewer hold buffers,
+most of them on stream bits that toggle at the virus's full rate.
+

@@ -1,5 +1,5 @@
-Static IR maps and grid current (T12, P20, P22)
-===============================================
+Static IR maps and grid current (T12, P20, P22, T17, P31)
+=========================================================
 
 The sign-off command leaves the node voltages and resistor currents of its
 static IR run in the ``ir`` folder of each level's run. The figures below
@@ -380,3 +380,49 @@ Not covered
 * The pads' own current is left out of the sign-off run, and dynamic drop
   was not analysed.
 * Current density is reported without a limit, because the kit gives none.
+
+Runs T17 and P31 (release 1.2)
+------------------------------
+
+The four maps in ``runs/`` are now those of the release run R5 on the
+layouts of T17 and P31 (``release_1_2.rst``), drawn by ``make ir-maps
+grid-current IR_TILE_RUN=T17 IR_TOP_RUN=P31`` on that run's results. The
+virus power reads 25.6 mW for the tile and 217.6 mW for the top with its
+tiles.
+
+.. list-table:: Worst node of each level and rail (T17, P31)
+   :header-rows: 1
+   :widths: 12 18 16 30 24
+
+   * - level, rail
+     - worst drop
+     - place (um)
+     - node
+     - under it
+   * - tile, VDD
+     - 2.43 mV (0.347%)
+     - 15.42, 63.45
+     - ``u_assembler._07377_``
+     - the assembler band, near its south edge, as in T12
+   * - tile, VSS
+     - 2.52 mV (0.359%)
+     - 45.85, 16.20
+     - ``clkbuf_leaf_0_u_locator_g_data_4__u_data__001_``
+     - the locator band near the south edge
+   * - top, VDD
+     - 6.37 mV (0.910%)
+     - 585.95, 13.77
+     - ``clock_strip_7_delay_0_buffer``
+     - the strip under ``u_tile_7``, at the first of the seven delay
+       buffers of its strip tap
+   * - top, VSS
+     - 5.95 mV (0.850%)
+     - 603.86, 162.00
+     - ``output7567``
+     - the band above ``u_tile_7``, among the stream output buffers
+
+The top's worst VDD node moved to a strip tap's delay buffers, which switch
+every cycle and stand together beside the tile's clock pin; it reads
+0.15 mV more than P22's worst node. Added, at 1.25 times the virus power the two levels drop at most
+11.00 mV on VDD and 10.58 mV on VSS, against 21 mV.
+

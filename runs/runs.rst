@@ -510,6 +510,16 @@ Commits name the RTL and scripts that the run used.
      -
      - 0
      - layouts equal to T17 and P31
+   * - R5
+     - both
+     - b5c8113
+     - ``make signoff`` from a clean checkout of release 1.2: SIGNOFF PASS at both levels, 14 of 14 steps (see ``release_1_2.rst``)
+     - tile +48.9; top met
+     - 0
+     - tile +7.0, top +4.9 (FF)
+     -
+     - 0
+     - 288,830 instances; every project check passes
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),

@@ -12,7 +12,7 @@ drop under a power virus.
 
 ![The routed top: eight tiles over the strip](runs/top_routed.png)
 
-**Status: both levels give SIGNOFF PASS with the release bars, and the project's own checks pass on the same layouts.** The strip tile (run T12) and the top with its eight tiles (run P22) each passed a whole run of the sign-off command with `--release`, in functional and scan shift modes at every corner, with the outline goals and the project's faults in. The project's checks (instances, SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power, IR maps) pass on those layouts, and the pending list is empty. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
+**Status: both levels give SIGNOFF PASS with the release bars, and the project's own checks pass on the same layouts.** The strip tile (run T17) and the top with its eight tiles (run P31) each passed a whole run of the sign-off command with `--release`, in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from a clean checkout (run R5). The project's checks (instances, SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power, IR maps) pass on those layouts, and the pending list is empty. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
 
 ## Targets and results
 
@@ -21,31 +21,29 @@ Flat figures come from the project's scripts on the signed-off layouts.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +59.3 ps; top met, 0 ps only where a lockup latch borrows; at flip-flops and clock gates of the top +11.9 ps (sign-off), +20.0 ps (flat) | T12, P22 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile +9.1 ps; top +12.3 ps; flat +9.1 ps | T12, P22 |
-| scan shift at 100 MHz | slack >= 0 | tile +4,293 ps setup; top +875.7 ps setup, +12.3 ps hold | T12, P22 |
-| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 595 ps and 630 ps, from the top's measured share) | T12, P22 |
-| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | P22 |
-| `clk_core` insertion from the corner pin | <= 595 ps | 536.7 ps at SS, flat | P22 |
-| `clk_cfg` insertion from the corner pin | <= 714 ps | 535.6 ps at SS, flat | P22 |
-| skew across all tiles | <= 100 ps | 33.9 ps at SS, flat | P22 |
-| tile utilization | 52% routed | 51.3% | T12 |
-| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,597 um2 (72.7 by 145.8 um), 102,480 um2 (624.2 by 164.2 um) | T12, P22 |
-| channels between tiles | <= 10 um | 5.1 um | P22 |
-| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T12, P22 |
-| SLVT share | <= 28% at each level | tile 7.2%, top 3.4% | T12, P22 |
-| static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.380%, top 0.889%; 1.57% at 1.25 times | T12, P22 |
-| virus power draws the most | more than any bench run, same routed netlist | tile: virus 25.7 mW, next run 12.0 mW, sustained 400G mix 11.6 mW; top's own cells: virus 13.8 mW, next run 8.4 mW, sustained 6.4 mW; whole block: virus 219.0 mW, next run 104.8 mW, with each tile taken from its own port | T12, P22 |
-| instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,854, top 34,609, block 297,441; measured: tile 32,854, top 34,652, block 297,484, held to the plan within 2% | T12, P22 |
-| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | T12, P22 |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +48.9 ps; top met, 0 ps only where a lockup latch borrows; at flip-flops and clock gates of the top +12.5 ps (sign-off), +21.6 ps (flat) | T17, P31 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +7.0 ps; top +4.9 ps; flat +2.2 ps; stream pins +17.2 ps in, +58.6 ps out | T17, P31 |
+| scan shift at 100 MHz | slack >= 0 | tile +4,304 ps setup; top +870.9 ps setup, +4.9 ps hold | T17, P31 |
+| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 595 ps and 630 ps, from the top's measured share) | T17, P31 |
+| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | P31 |
+| `clk_core` insertion from the corner pin | <= 595 ps | 579.4 ps at SS, flat | P31 |
+| `clk_cfg` insertion from the corner pin | <= 714 ps | 576.2 ps at SS, flat | P31 |
+| skew across all tiles | <= 100 ps | 80.5 ps at SS, flat | P31 |
+| tile utilization | 52% routed | 51.2% | T17 |
+| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,597 um2 (72.7 by 145.8 um), 102,480 um2 (624.2 by 164.2 um) | T17, P31 |
+| channels between tiles | <= 10 um | 5.1 um | P31 |
+| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T17, P31 |
+| SLVT share | <= 28% at each level | tile 7.7%, top 3.8% | T17, P31 |
+| static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.359%, top 0.910%; 1.57% at 1.25 times | T17, P31 |
+| virus power draws the most | more than any bench run, same routed netlist | tile: virus 26.2 mW, next run 12.4 mW, sustained 400G mix 12.1 mW; top's own cells: virus 13.0 mW, next run 8.1 mW, sustained 6.5 mW; whole block: virus 221.8 mW, next run 108.2 mW, with each tile taken from its own port | T17, P31 |
+| instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,664, top 27,518, block 288,830, held to the plan within 2% | T17, P31 |
+| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | T17, P31 |
 | input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | |
-| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run; non-MACsec frames of 65 to 70 bytes overflow at any depth | P22 |
-| `FIFO_DEPTH` | 2 to 5, planned 3 | 3 | T12 |
+| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run; non-MACsec frames of 65 to 70 bytes overflow at any depth | P31 |
+| `FIFO_DEPTH` | 2 to 5, planned 3 | 3 | T17 |
 
-The figures of T12 come from commit ce7e32b, with the tile's views
-committed in 03098e0, and those of P22 from commit 76ad848 on T12's tile
-(see `runs/runs.rst`). Virus power is 25.1 mW a tile
-and 214.7 mW for the block.
+The figures of T17 and P31 come from commit 754eb70 (see `runs/runs.rst`);
+sign-off reads a virus power of 25.6 mW a tile and 217.6 mW for the block.
 
 ## Layout of the repository
 
@@ -72,7 +70,8 @@ and floorplan checks, runs the early sign-off on both levels, and checks that
 the queue derivation in the plan is the one its script gives.
 
 `make signoff` builds both levels from the checkout to GDS, runs the sign-off
-command on the tile and then on the top, and runs the project's own checks on
+command with the release bars (`--release`) on the tile and then on the
+top, and runs the project's own checks on
 the signed-off layouts: `make checks` (SLVT share, instance counts against
 the corrected plan, tile utilization, channel widths, a four-state reset
 run), `make flat-timing`, `make flat-setup-flops`, `make clock-insertion`,
@@ -91,6 +90,70 @@ sign-off, 1.6d), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Verilator and Yosys, and the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`. Only a `signoff` run that ends in SIGNOFF
 PASS signs a level off.
+
+## Release 1.2
+
+Release 1.2 is commit b5c8113, with the documents and run records of the
+commits after it. Its layouts are those of runs T17 (tile) and P31 (top).
+`make signoff`, which now applies the release bars at both levels and runs
+`make power-compare-block`, gave SIGNOFF PASS at both levels from a clean
+checkout of b5c8113 with an empty build folder, passed all 14 steps and
+reproduced every figure of the table above (run R5,
+`runs/release_1_2.rst`). The run before it (R4, commit 336d9f2) failed the
+top's record check on the cell area alone, which b5c8113 records.
+
+The release takes out the hold repair at the tile boundary. The repair no
+longer pads ends that already meet its margin, which had placed most of the
+top's hold buffers (`runs/boundary_baseline.rst`). Inside each tile the
+later stages' clocks come two buffers (the output register's three) after
+the input stages, the top's strip taps hold back by seven buffers, and
+`clk_cfg` reaches its registers through a trunk of its own, so the stream's
+hold at the tile pins is set by the clock and leaves nothing to repair
+(`runs/boundary_clock.rst`, plan, Clock).
+
+| figure | release 1.1 (T12, P22) | release 1.2 (T17, P31) |
+|---|---|---|
+| top hold buffers: stream inputs, stream outputs | 3,529, 2,031 | 0, 0 |
+| top hold buffers: strip registers, scan hops, other ports | 964, 733, 384 | 98, 310, 197 |
+| top hold buffers in all | 7,641 | 605 |
+| tile hold buffers: scan hops, stream inputs, other ports, registers | 543, 75, 54, 6 | 322, 0, 19, 3 |
+| instances: tile, top, block | 32,854, 34,652, 297,484 | 32,664, 27,518, 288,830 |
+| bench power of the block: virus, sustained | 219.0 mW, 99.6 mW | 221.8 mW, 103.6 mW |
+| sign-off virus power of the block | 214.7 mW | 217.6 mW |
+| setup: tile, top at flip-flops and clock gates (sign-off, flat) | +59.3 ps, +11.9 and +20.0 ps | +48.9 ps, +12.5 and +21.6 ps |
+| hold: tile, top, flat | +9.1, +12.3, +9.1 ps | +7.0, +4.9, +2.2 ps |
+| insertion of `clk_core`, `clk_cfg`, skew over the tiles (SS) | 536.7, 535.6, 33.9 ps | 579.4, 576.2, 80.5 ps |
+| shift mode's mean arrival against the functional one (FF, SS) | -3.5, -0.7 ps | -2.0, -2.7 ps |
+| static drop at virus power: tile, top | 0.380%, 0.889% | 0.359%, 0.910% |
+
+Closed in this release:
+
+- hold buffers at the top's stream pins: none, against 5,560 before, and
+  the block has 288,830 instances against 297,484. One strip buffer more or
+  fewer gives the top 590 and 685 hold buffers against 605 (runs P32,
+  P33);
+- the queue derivation models the mask generator's split release, and
+  SC=0 MACsec frames of 89 to 93 bytes need 2 entries, as the RTL shows;
+- each release is named by its commit, and `make signoff` runs the block
+  bench power as well.
+
+Open:
+
+- the shift mode's mean arrival lies 2.0 ps from the functional one at FF
+  and 2.7 ps at SS: `clk_cfg`'s trunk removed the corner-dependent offset of
+  the tree builder's tree, but the strip's own trees change depth by up to
+  15 ps between builds, which the `clk_cfg` taps do not follow. No stream
+  bit needs a hold buffer in either mode;
+- the margins are thinner: the top's hold at sign-off is +4.9 ps (+12.3
+  before), since the repair no longer pads, and `clk_core` insertion leaves
+  15.6 ps to its limit;
+- surviving mutants: tile 30, 96 and 103 differ only in behaviour that the
+  interface specification leaves open; tile 31, 91, 98 and 99 and top 27
+  are argued, not proved, to change no output; top 101, 102 and 113 hold a
+  register group's clock gate open, which changes power but no output;
+- electromigration, dynamic IR drop and crosstalk were not checked
+  (`doc/integration.rst`, Not checked);
+- both die areas lie within 20 um2 of their outline goals.
 
 ## Release 1.1
 
