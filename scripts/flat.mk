@@ -12,6 +12,8 @@ FLAT_OUT ?= $(BUILD_DIR)/checks/flat
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS TT FF
 FLAT_EXTRA_SDC ?=
+FLAT_SDC_DIR ?= constraints/carvel_top
+TILE_SDC_DIR ?= constraints/carvel_tile
 
 FLAT_ENV = FLAT_TILE_OUT=$(TILE_SIGNOFF_OUT) FLAT_TOP_OUT=$(TOP_SIGNOFF_OUT) FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) \
   FLAT_LIBS_SS="$(strip $(KIT_SLOW_LIBS))" FLAT_LIBS_TT="$(strip $(KIT_TYPICAL_LIBS))" \
@@ -21,14 +23,14 @@ FLAT_ENV = FLAT_TILE_OUT=$(TILE_SIGNOFF_OUT) FLAT_TOP_OUT=$(TOP_SIGNOFF_OUT) FLA
 # A session passes only when it exits with 0 and prints its PASS line.
 define flat_session
 mkdir -p $$out; \
-$(FLAT_ENV) FLAT_SDC=constraints/carvel_top/$$mode.sdc FLAT_CORNER=$$corner FLAT_REPORTS=$$out \
+$(FLAT_ENV) FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc FLAT_CORNER=$$corner FLAT_REPORTS=$$out \
   $(PNR_RUN) $(1) > $$out/session.log 2>&1 && grep -q "^Result: .* PASS$$" $$out/session.log || status=1; \
 result=$$(grep -m1 "^Result: " $$out/session.log | cut -c9-); \
 error=$$(grep -m1 "^Error: " $$out/session.log | cut -c8-); \
 echo "$${result:-$$mode $$corner  error: $${error:-no result, see $$out/session.log}}"
 endef
 
-.PHONY: flat-timing clock-insertion clock-groups flat-setup-flops flat-selftest
+.PHONY: flat-timing clock-insertion clock-groups flat-setup-flops flat-selftest path-groups
 
 flat-timing:
 	@status=0; \
@@ -73,6 +75,23 @@ flat-setup-flops:
 	corner=SS; \
 	out=$(FLAT_OUT)/setup_flops; \
 	$(call flat_session,scripts/setup_flops.tcl); \
+	exit $$status
+
+# Worst setup of each group of endpoints, functional mode at SS: the tile
+# alone against its port budgets, then the top flat with its tiles
+path-groups:
+	@status=0; \
+	out=$(FLAT_OUT)/groups_tile; \
+	mkdir -p $$out; \
+	PATHS_LEVEL=tile PATHS_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v PATHS_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/SS.spef \
+	  PATHS_LIBS="$(strip $(KIT_SLOW_LIBS))" FLAT_SDC=$(TILE_SDC_DIR)/func.sdc FLAT_REPORTS=$$out \
+	  $(PNR_RUN) scripts/path_groups.tcl > $$out/session.log 2>&1 && grep -q "^Result: " $$out/session.log || status=1; \
+	echo "tile: $$(grep -m1 -E '^(Result|Error): ' $$out/session.log || echo 'no result, see '$$out/session.log)"; \
+	out=$(FLAT_OUT)/groups_flat; \
+	mkdir -p $$out; \
+	PATHS_LEVEL=flat $(FLAT_ENV) FLAT_SDC=$(FLAT_SDC_DIR)/func.sdc FLAT_CORNER=SS FLAT_REPORTS=$$out \
+	  $(PNR_RUN) scripts/path_groups.tcl > $$out/session.log 2>&1 && grep -q "^Result: " $$out/session.log || status=1; \
+	echo "flat: $$(grep -m1 -E '^(Result|Error): ' $$out/session.log || echo 'no result, see '$$out/session.log)"; \
 	exit $$status
 
 # Each check must fail on a bad input: the tile's fast parasitics missing,

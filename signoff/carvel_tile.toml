@@ -2,18 +2,24 @@
 include = "signoff/carvel_tile.limits.toml"
 design = "designs/carvel_tile.json"
 
+# Build and constraint folders, which a speed grade's reading of another
+# layout sets with -D
+[vars]
+build = "build"
+constraints = "constraints"
+
 [files]
-synth = "build/tile/synth/netlist.v"
-def = "build/tile/orfs/results/asap7/tile/base/6_final.def"
-gds = "build/tile/orfs/results/asap7/tile/base/6_final.gds"
+synth = "$build/tile/synth/netlist.v"
+def = "$build/tile/orfs/results/asap7/tile/base/6_final.def"
+gds = "$build/tile/orfs/results/asap7/tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/carvel_tile/func.sdc"]
+sdc = ["$constraints/carvel_tile/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/carvel_tile/shift.sdc"]
+sdc = ["$constraints/carvel_tile/shift.sdc"]
 
 # Port budgets of the tile, derived from the top's in the plan (Port budgets)
 [[timing.port]]
@@ -71,11 +77,11 @@ reason = "scan flops are swapped in and chained after placement"
 # Committed views for the level above
 [[rebuilt]]
 committed = "views/carvel_tile/carvel_tile.lef"
-built = "build/tile/views/carvel_tile.lef"
+built = "$build/tile/views/carvel_tile.lef"
 
 [[rebuilt]]
 committed = "views/carvel_tile/carvel_tile_*.lib"
-built = "build/tile/views/carvel_tile_*.lib"
+built = "$build/tile/views/carvel_tile_*.lib"
 
 # Faults planted for the design review findings
 [[fault]]

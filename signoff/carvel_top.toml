@@ -3,24 +3,30 @@ include = "signoff/carvel_top.limits.toml"
 design = "designs/carvel_top.json"
 patience = 3
 
+# Build and constraint folders, which a speed grade's reading of another
+# layout sets with -D
+[vars]
+build = "build"
+constraints = "constraints"
+
 [files]
-synth = "build/top/synth/netlist.v"
-def = "build/top/orfs/results/asap7/top/base/6_final.def"
-gds = "build/top/orfs/results/asap7/top/base/6_final.gds"
+synth = "$build/top/synth/netlist.v"
+def = "$build/top/orfs/results/asap7/top/base/6_final.def"
+gds = "$build/top/orfs/results/asap7/top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/carvel_top/func.sdc"]
+sdc = ["$constraints/carvel_top/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/carvel_top/shift.sdc"]
+sdc = ["$constraints/carvel_top/shift.sdc"]
 
 [[macro]]
 name = "carvel_tile"
-lef = "build/tile/views/carvel_tile.lef"
-gds = "build/tile/orfs/results/asap7/tile/base/6_final.gds"
-lib = { slow = "build/tile/views/carvel_tile_slow.lib", typical = "build/tile/views/carvel_tile_typical.lib", fast = "build/tile/views/carvel_tile_fast.lib" }
+lef = "$build/tile/views/carvel_tile.lef"
+gds = "$build/tile/orfs/results/asap7/tile/base/6_final.gds"
+lib = { slow = "$build/tile/views/carvel_tile_slow.lib", typical = "$build/tile/views/carvel_tile_typical.lib", fast = "$build/tile/views/carvel_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in" = 0 }

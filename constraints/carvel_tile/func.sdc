@@ -1,7 +1,14 @@
 # carvel_tile, functional mode (times in ps, loads in fF)
 
+# Functional period of clk_core
+# A speed grade's constraints set core_period ahead of this file, and every
+# figure below that follows the period is taken from it.
+if {![info exists core_period]} {
+  set core_period 943
+}
+
 # clk_core
-create_clock -name clk_core -period 943 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

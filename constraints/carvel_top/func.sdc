@@ -1,7 +1,14 @@
 # carvel_top, functional mode (times in ps, loads in fF)
 
+# Functional period of clk_core
+# A speed grade's constraints set core_period ahead of this file, and every
+# figure below that follows the period is taken from it.
+if {![info exists core_period]} {
+  set core_period 943
+}
+
 # clk_core
-create_clock -name clk_core -period 943 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_cfg
 # The divider's clock gate passes every second pulse of clk_core, so clk_cfg
@@ -75,5 +82,5 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 # The input delay of 0 only gives the pins an arrival, so that the first
 # stages count as timed endpoints; the bound replaces their setup check.
 set_input_delay 0 -clock clk_core $resets
-set_max_delay 943 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

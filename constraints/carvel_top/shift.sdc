@@ -1,5 +1,12 @@
 # carvel_top, scan shift (times in ps, loads in fF)
 
+# Functional period of clk_core
+# The resets keep the functional bound in this mode too. A speed grade's
+# constraints set core_period ahead of this file.
+if {![info exists core_period]} {
+  set core_period 943
+}
+
 # clk_core as the scan clock
 # In scan_mode the divider's gate is held open, so every register shifts on
 # clk_core and there is no clk_cfg.
@@ -42,8 +49,8 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Resets
 # Asynchronous as in functional mode: the wire to each synchronizer's first
-# stage is held to 943 and hold is not checked there. The input delay of 0
-# only gives the pins an arrival, as in functional mode.
+# stage is held to one functional period and hold is not checked there. The
+# input delay of 0 only gives the pins an arrival, as in functional mode.
 set_input_delay 0 -clock clk_core $resets
-set_max_delay 943 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -5,14 +5,15 @@ TILE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 include flow/common/kit.mk
 include flow/common/stages.mk
+include flow/common/grade.mk
 
 TILE := $(BUILD_DIR)/tile
 # The tile uses only the clock-gate wrapper of rtl/lib, so changes to the
 # top's wrappers do not make the tile run again.
 TILE_SOURCES = rtl/lib/carvel_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_RTL = $(filter %_pkg.sv,$(TILE_SOURCES)) $(filter-out %_pkg.sv,$(TILE_SOURCES))
-TILE_FUNC_SDC := constraints/carvel_tile/func.sdc
-TILE_SHIFT_SDC := constraints/carvel_tile/shift.sdc
+TILE_FUNC_SDC := $(call grade_sdc,carvel_tile,func)
+TILE_SHIFT_SDC := $(call grade_sdc,carvel_tile,shift)
 TILE_RESULTS := $(TILE)/orfs/results/asap7/tile/base
 TILE_LOGS := $(TILE)/orfs/logs/asap7/tile/base
 TILE_CONFIG := flow/tile/config.mk flow/common/asap7.mk flow/common/kit.mk flow/common/layer_rc.tcl \

@@ -2,11 +2,12 @@
 
 include flow/common/kit.mk
 include flow/common/stages.mk
+include flow/common/grade.mk
 
 TOP := $(BUILD_DIR)/top
 TOP_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_FUNC_SDC := constraints/carvel_top/func.sdc
-TOP_SHIFT_SDC := constraints/carvel_top/shift.sdc
+TOP_FUNC_SDC := $(call grade_sdc,carvel_top,func)
+TOP_SHIFT_SDC := $(call grade_sdc,carvel_top,shift)
 TOP_RESULTS := $(TOP)/orfs/results/asap7/top/base
 TOP_LOGS := $(TOP)/orfs/logs/asap7/top/base
 TOP_CONFIG := flow/top/config.mk flow/common/asap7.mk flow/common/kit.mk flow/common/layer_rc.tcl \
