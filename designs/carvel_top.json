@@ -65,8 +65,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=random",
-      "+test=random +seed=7"
+      "+test=random +reseed=7",
+      "+test=speed_grade +period_ns=0.888"
     ]
   },
   "spec": "doc/interface.rst",
