@@ -13,7 +13,7 @@ include scripts/flat.mk
 include scripts/shift.mk
 include scripts/ir.mk
 
-.PHONY: help bench queue-bound ci early-tile early-top signoff-front signoff handoff
+.PHONY: help bench queue-bound queue-bound-check ci early-tile early-top signoff-front signoff handoff
 
 help:
 	@echo "make ci            the checks that run on every landing"
@@ -23,7 +23,8 @@ help:
 	@echo "make top-place     the top with eight placed tiles"
 	@echo "make top-ci        the placed top, with its checks"
 	@echo "make top-ir-estimate  the top grid's IR estimate"
-	@echo "make queue-bound   the output queue derivation (doc/queue_bound.rst)"
+	@echo "make queue-bound   the output queue derivation at both periods (doc/queue_bound.rst)"
+	@echo "make queue-bound-check  the derivation in the plan against a fresh run of its script"
 	@echo "make checks        the project's checks of targets that sign-off does not measure"
 	@echo "make power-compare the routed tile's power in every bench run, the virus highest"
 	@echo "make power-compare-top  the same for the routed top's own cells"
@@ -39,11 +40,20 @@ help:
 	@echo "make signoff       both levels to GDS, the sign-off command on each, and the checks above"
 	@echo "make handoff       the views for chip integration, in build/handoff"
 
-# Output queue sizing, generated into the plan
+# Output queue sizing at both clk_core periods, generated into the plan
+QUEUE_PERIODS := 943 888
+QUEUE_BOUND := python3 scripts/queue_bound.py --period $(QUEUE_PERIODS) --processes 4
+
 doc/queue_bound.rst: scripts/queue_bound.py
-	python3 scripts/queue_bound.py --rst $@
+	$(QUEUE_BOUND) --rst $@
 
 queue-bound: doc/queue_bound.rst
+
+# The plan's derivation is the one its script gives
+queue-bound-check:
+	mkdir -p $(BUILD_DIR)/ci
+	$(QUEUE_BOUND) --rst $(BUILD_DIR)/ci/queue_bound.rst
+	diff -u doc/queue_bound.rst $(BUILD_DIR)/ci/queue_bound.rst
 
 # Sign-off of sources and bench at both levels
 signoff-front:

@@ -19,7 +19,8 @@ Clocks and resets
      - meaning
    * - ``clk_core``
      - in
-     - core clock, 943 ps. Every stream port and ``cfg_phase`` are timed on it.
+     - core clock, 943 ps, or 888 ps in the 1.125 GHz grade. Every stream
+       port and ``cfg_phase`` are timed on it.
    * - ``rst_core_n``
      - in
      - asynchronous, active low. Resets the tiles and the counters.
@@ -284,25 +285,65 @@ such word is given ``out_eof`` and ``out_error`` and ends the frame there.
 Otherwise the frame is dropped whole. Either way the frame's outcome is
 overflow and no other frame is touched.
 
-Within the 400G envelope below, the queue never overflows, except for
-non-MACsec frames of 65 to 70 bytes passed back to back. Two such frames need
-about 1.06 output words a cycle, which the output cannot carry at any depth.
+The data of the output register is clocked only at an edge that loads a
+word to be shown, and at every edge while the tile is in reset, when it
+loads zero. Between words ``out_data`` therefore holds the last word shown,
+and from the start of a reset until the first word after it ``out_data`` is
+zero. The flags ``out_sof``, ``out_eof``, ``out_eof_pos`` and ``out_error``
+have a meaning only while ``out_valid`` is high, and their values in other
+cycles are not specified.
+
+Within the 400G envelope below, the queue never overflows, except on
+streams with non-MACsec frames of 65 to 70 bytes passed back to back while
+``clk_core`` runs below 1.1236 GHz. Such streams can bring more than one
+output word a cycle, which the output cannot carry at any depth. At 943 ps
+each of these lengths can overflow the queue, alone or alternating with other
+frames. At 888 ps the exception does not apply.
 
 400G envelope
 ~~~~~~~~~~~~~
 
 The upstream sends words within a token bucket of wire bytes. The bucket
-gains 47.15 bytes in every cycle and never holds more than 136. A valid word
-costs the bytes of its lanes that belong to frames plus 24 for each frame end
-that it holds (the frame check sequence, preamble and gap), and may be sent
-only when the bucket holds at least its cost, which is then taken out. Frames
-may follow each other in the same word without idle lanes.
+gains 50 bytes a nanosecond, so its gain in each cycle is 50 times the
+``clk_core`` period in nanoseconds. A valid word costs the bytes of its lanes
+that belong to frames plus 24 for each frame end that it holds (the frame
+check sequence, preamble and gap), and may be sent only when the bucket holds
+at least its cost, which is then taken out. Frames may follow each other in
+the same word without idle lanes.
 
 The bucket's size is the largest cost of a word (88) plus one cycle's gain,
-rounded up. A word that waits for its cost therefore never loses gain to the
-limit, and a greedy upstream sends exactly 400 Gb/s of wire bytes over time,
-whatever the frame lengths. A smaller bucket would hold short frames below the
-line rate, because words could only be sent in whole cycles.
+rounded up to a whole byte. A word that waits for its cost therefore never
+loses gain to the limit, and a greedy upstream sends exactly 400 Gb/s of wire
+bytes over time, whatever the frame lengths. A smaller bucket would hold short
+frames below the line rate, because words could only be sent in whole cycles.
+
+The output shows at most one word a cycle. A non-MACsec frame of ``L``
+bytes from 65 to 70 takes two output words for ``L + 24`` bytes of line, so
+such frames back to back need a ``clk_core`` of at least
+``2 x 50 / (L + 24)`` GHz, which is 1.1236 GHz at 65 bytes and 1.0638 GHz at
+70. No other frame needs as much, and the output carries every 400G mix from
+1.1236 GHz up. The envelope at the two clock periods of the block is as
+follows.
+
+.. list-table:: Envelope at 943 ps (1.06 GHz)
+   :widths: 30 70
+
+   * - gain a cycle
+     - 47.15 bytes
+   * - bucket size
+     - 136 bytes
+   * - mixes carried
+     - every mix without non-MACsec frames of 65 to 70 bytes
+
+.. list-table:: Envelope at 888 ps (1.125 GHz)
+   :widths: 30 70
+
+   * - gain a cycle
+     - 44.40 bytes
+   * - bucket size
+     - 133 bytes
+   * - mixes carried
+     - every mix
 
 Latency
 ~~~~~~~

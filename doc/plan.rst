@@ -9,7 +9,7 @@ one row, one per port, over a strip of top logic (``carvel_top``) that holds
 the AXI4-Lite slave, the per-port configuration and the per-port counters.
 The kit is ASAP7, the core clock ``clk_core`` runs at 1.06 GHz (943 ps) at
 the slow corner, and the sign-off that matters most is static IR drop under a
-power virus.
+power virus. A second speed grade runs the same layout at 1.125 GHz (888 ps).
 
 What is seen at the ports and registers is specified in the interface
 document (Carvel-SRE interface). This plan explains how the block is built,
@@ -792,6 +792,108 @@ every chain of the routed netlists and find each chain's length. The tile's chai
 flip-flops, the top's 7,438 to 7,455, and the lengths add up to the 59,605
 scan flip-flops of the block.
 
+The 1.125 GHz grade
+-------------------
+
+The second grade runs ``clk_core`` at 1.125 GHz, timed at 888 ps (888.9 ps
+rounded down), and ``clk_cfg`` at half of it, so that the output keeps up
+with short frames. At 943 ps a 400G line of back-to-back non-MACsec frames
+of 65 to 70 bytes brings more than one output word a cycle, because each
+frame takes two output words, and no queue depth can carry that (Output
+queue sizing, Streams that no depth carries). The output keeps up with every
+400G mix from 1.1236 GHz up (Carvel-SRE interface, 400G envelope), which
+1.125 GHz clears.
+
+One layout serves both grades. It is closed at 888 ps and signed off twice,
+under the released limits of ``carvel_tile`` and ``carvel_top`` at 943 ps and
+under those of ``carvel_tile_1125`` and ``carvel_top_1125`` at 888 ps. A chip
+can then use it at either clock with the same GDS, LEF, Liberty and netlist.
+What depends on the clock is handed off for each grade: the SDC, the virus
+activity and the IR maps drawn from it, since the virus draws more power at
+the faster clock.
+
+The grade's targets are the released ones with the two clocks shortened.
+Modes, clock names and port prefixes are those of the released levels.
+
+.. list-table:: Targets of the 1.125 GHz grade
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - figure
+   * - ``clk_core`` period
+     - 888 ps
+   * - ``clk_cfg`` period
+     - 1,776 ps
+   * - setup
+     - at SS, 5% OCV, 28 ps of uncertainty
+   * - hold
+     - at FF, 8 ps of uncertainty
+   * - stream input and output delay at the top
+     - 425 ps and 470 ps, not scaled with the period
+   * - AXI4-Lite input and output delay
+     - 1,040 ps of ``clk_cfg``, not scaled with the period
+   * - clock insertion from the corner pin
+     - at most 595 ps for ``clk_core`` and 714 ps for ``clk_cfg``
+   * - skew across all tiles
+     - at most 100 ps
+   * - outlines and layers
+     - those of the released levels
+   * - SLVT share
+     - at most 28% at each level
+   * - scan shift
+     - 100 MHz
+   * - input register to output register
+     - at most 10 cycles
+   * - static IR drop
+     - at most 3% at 1.25 times the virus power at TT, with the virus run
+       at 888 ps
+   * - ``FIFO_DEPTH``
+     - 3
+
+Every figure of the constraints that follows the period, the reset bound
+among them, is derived from the period, so that each grade's SDC comes from
+one source. The RTL counts cycles, not time, so the tile's rules do not
+change with the clock. Only the line's pacing does, and ``FIFO_DEPTH`` 3
+carries every 400G mix at 888 ps (Output queue sizing, Choice of depth).
+
+At 888 ps every setup path of the released layouts that is timed over one
+``clk_core`` cycle loses the 55 ps by which the period shrinks, since the
+uncertainty and the port delays stay as they are. Paths timed over a
+``clk_cfg`` cycle lose twice that.
+
+.. list-table:: Setup of the released layouts (runs T17 and P31) at 888 ps
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - paths
+     - at 943 ps
+     - at 888 ps, estimated
+   * - the tile's least setup
+     - +48.9 ps
+     - about -6 ps
+   * - event paths from the tiles into the counters' clock gates
+     - +12.5 ps
+     - about -42.5 ps
+   * - the tiles' ``in_valid`` pins
+     - +87.5 ps
+     - +32.5 ps
+
+A placed and routed trial of the released RTL at 888 ps, with the released
+flow and only the period changed (runs T18 and P34, record Trial layouts of
+the 1.125 GHz grade), closes every group of paths but one. Sign-off reads
+the trial top at 888 ps with setup met and hold at +2.7 ps, and the trial
+tile with one miss: ``in_valid`` into the input group's clock gates at
+-11.2 ps, because that group is clocked about 130 ps before the register that
+the port budget counts from and its RVT clock gates need 72 ps of setup at
+SS. With those ten gates in SLVT the same layout reads +9.0 ps. Flat, the
+top's ``scan_in`` pins into tile 0 miss hold at FF by up to 3.5 ps, which
+a hold delay at the top mends. No path inside a tile is long: every
+register-to-register group has more than +30 ps, the assembler's loop
++72.0 ps. A path that physical means cannot close is fixed in the RTL. That RTL is then the RTL of
+both grades, keeps every behaviour that the interface specification gives
+at the ports, and is reviewed as an architecture change.
+
 Verification
 ------------
 
@@ -842,8 +944,31 @@ tiles as RTL. The virus draws the most at both levels (runs T5 and P10).
    * - ``+test=registers``
      - every register, byte strobes, unmapped addresses, a read and a write
        together, split reads, clears with traffic
-   * - ``+test=random`` (two seeds)
-     - random mixes of all of the above
+   * - ``+test=random +reseed=7``
+     - random mixes of all of the above, then again from a full reset with
+       seed 7
+   * - ``+test=speed_grade +period_ns=0.888``
+     - the sustained, queue, overflow and virus tests in turn at 888 ps
+
+Both clock periods
+~~~~~~~~~~~~~~~~~~
+
+The bench paces its line from its clock period by the envelope's rule
+(Carvel-SRE interface, 400G envelope), and the sign-off of each grade runs
+the bench at both periods: the speed grade's run at 888 ps and every other
+run at 943 ps. In the speed grade's overflow test the paced ports with 65 to
+70 byte frames expect every frame whole, while the unpaced ports and the
+frames lost whole after a missing end still force overflows.
+
+The RTL counts cycles, not time, so a run at 888 ps differs from one at
+943 ps only in the pacing of its line. The 943 ps runs stay in every
+configuration all the same. The queue faults of the review table are caught
+only by a stream that fills the third queue entry, and the queue run's
+bursts of 71 to 73 byte non-MACsec frames fill it only under the 943 ps
+line. At 888 ps only non-MACsec frames of 65 to 70 bytes reach that entry
+(Output queue sizing, Choice of depth), and whether a run catches the faults
+there depends on how it places those frames. The planted queue faults are
+therefore caught by the 943 ps runs.
 
 RTL freeze
 ~~~~~~~~~~
@@ -865,21 +990,50 @@ their ports (runs P21 and P22) changed no RTL either.
 Sizing the output queue
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivation above needs three entries behind the output register, and
-only back-to-back non-MACsec frames of 71 to 73 bytes need that many. Every
-MACsec stream needs at most two. SC=0 frames of 89 to 93 bytes would need
-three if the hold released every word whole. A frame that ends in a waiting
-word leaves the hold as soon as the next word is late, so its completed
-words enter the queue a cycle earlier, clear of the two that the next word
-completes. A simulation probe of the queue count (not kept) saw the same
-figures in the RTL for SC=0 frames of 89 to 93 bytes and non-MACsec frames
-of 71 to 78 bytes from every start lane. Bursts of non-MACsec frames of 71
-to 73 bytes from a full bucket fill exactly three entries in every tile,
-which the queue run drives and which the queue faults of the review table
-need to be caught. Depth 2 would therefore drop words of these non-MACsec
-streams, and depths 3 and 4 both carry every stream but the 65 to 70 byte
-one. We keep ``FIFO_DEPTH`` at 3, the one nearest the planned 26,000 cells
-of the two.
+The derivation above needs three entries behind the output register at both
+periods. At 943 ps only back-to-back non-MACsec frames of 71 to 73 bytes need
+that many, and at 888 ps only non-MACsec frames of 65 to 70 bytes, the
+streams that the released clock cannot carry. Every MACsec stream needs at
+most two. SC=0 frames of 89 to 93 bytes would need three if the hold
+released every word whole. A frame that ends in a waiting word leaves the
+hold as soon as the next word is late, so its completed words enter the
+queue a cycle earlier, clear of the two that the next word completes.
+
+A simulation probe of the tile (not kept in the repository) feeds the RTL at
+depth 3 with the words of the derivation's own streams in the cycles in
+which the derivation sends them. It compares the queue's count behind the
+output register and the cycle of every output word with the derivation, and
+agreed with it in every stream that it ran:
+
+* back to back from every start lane for 64 frames at both periods: SC=0
+  MACsec frames of 86 to 109 and 150 to 173 bytes, SC=1 MACsec frames of 94
+  to 113 and 158 to 178 bytes and non-MACsec frames of 60 to 96, 126 to 156
+  and 190 to 212 bytes, and each of these cut short after the frame at which
+  the derivation's stop at a frame end gives its figure,
+* non-MACsec frames of 71 to 80 bytes with every idle-lane placement from
+  start lanes 0 and 32 at both periods,
+* at 888 ps, non-MACsec frames of 65 to 70 bytes for 200 frames from every
+  start lane with every placement,
+* every mix that the derivation finds at two entries or more, at both
+  periods, leaving out at 943 ps those with frames of 65 to 70 bytes.
+
+At 943 ps, 1,000 non-MACsec frames of 65 to 70 bytes with one idle lane
+after each end in 112 to 6 overflows in the RTL, which is the derivation's
+count of entries at the end less the three that fit. The rest of the
+derivation is the model's alone: the other lengths, the runs of 200 frames
+for each class of start lanes and of 1,000 frames at 888 ps, the idle-lane
+placements at other lengths, and the mixes that need at most one entry. The
+probe takes its pacing from the derivation, so the envelope's arithmetic is
+checked only by the bench. With the queue fault that drops the write-through
+planted, the probe sees the counts and output cycles change at both periods.
+
+Bursts of non-MACsec frames of 71 to 73 bytes from a full bucket fill
+exactly three entries in every tile at 943 ps, which the queue run drives and
+which the queue faults of the review table need to be caught. Depth 2 would
+therefore drop words at either period, and depths 3 and 4 both carry every
+stream at 888 ps and every stream but the 65 to 70 byte ones at 943 ps. We
+keep ``FIFO_DEPTH`` at 3, the one nearest the planned 26,000 cells of the
+two.
 
 .. list-table:: Tile size against ``FIFO_DEPTH`` (run T1, synthesis at SS)
    :header-rows: 1

@@ -43,8 +43,8 @@ step top-flow make top-ci
 step tile-early make early-tile
 step top-early make early-top
 
-# The queue derivation in the plan is the one its script gives
-step queue-bound bash -c 'python3 scripts/queue_bound.py --rst build/ci/queue_bound.rst && diff -u doc/queue_bound.rst build/ci/queue_bound.rst'
+# The queue derivation in the plan, at both clock periods, is the one its script gives
+step queue-bound make queue-bound-check
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -2,6 +2,7 @@
 """Output queue occupancy and word latency of the strip tile under the 400G envelope."""
 
 import argparse
+import collections
 import math
 import multiprocessing
 import sys
@@ -12,7 +13,12 @@ END_COST = 24
 
 # Bucket arithmetic in hundredths of a byte keeps it exact
 SCALE = 100
-GAIN = 4715
+
+# A 400G line brings 50 wire bytes a nanosecond. The bucket holds the largest
+# cost of a word plus one cycle's gain, rounded up to a whole byte.
+LINE_BYTES_PER_NS = 50
+LARGEST_COST = LANES + END_COST
+RELEASED_PERIOD = 943
 
 # Input register to output register with no hold wait and an empty queue
 PIPE = 6
@@ -45,6 +51,15 @@ MIX_LENGTHS = range(60, 161, 2)
 MIX_LANES = (0, 26, 52)
 
 KEPT_CACHE = {}
+
+Envelope = collections.namedtuple("Envelope", "period gain bucket")
+
+
+def envelope_at(period, bucket=None):
+    gain = LINE_BYTES_PER_NS * SCALE * period // 1000
+    if bucket is None:
+        bucket = -(-(LARGEST_COST * SCALE + gain) // SCALE)
+    return Envelope(period, gain, bucket)
 
 
 class Frame:
@@ -89,9 +104,9 @@ def output_words(kind, length):
     return math.ceil(Frame(kind, length, 0).kept_total / LANES)
 
 
-def line_rate_output(kind, length):
+def line_rate_output(kind, length, gain):
     """Output words a cycle if frames arrive at exactly 400G."""
-    return GAIN / SCALE * output_words(kind, length) / (length + END_COST)
+    return gain / SCALE * output_words(kind, length) / (length + END_COST)
 
 
 def place_frames(pattern, count, first_lane, gap=0, burst=0):
@@ -121,7 +136,8 @@ def place_frames(pattern, count, first_lane, gap=0, burst=0):
     return frames
 
 
-def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, trace=False):
+def simulate(pattern, count, first_lane, envelope, gap=0, burst=0, idle=0, trace=False):
+    _, gain, bucket_size = envelope
     frames = place_frames(pattern, count, first_lane, gap, burst)
     word_count = frames[-1].end_word + 1
 
@@ -166,15 +182,15 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
                              f"a {bucket_size}-byte bucket")
         if idle and word and frame_old is None and frame_new is not None:
             for _ in range(idle):
-                bucket = min(cap, bucket + GAIN)
+                bucket = min(cap, bucket + gain)
                 cycle += 1
         entry[word] = (bucket, cycle)
         while bucket < cost[word]:
-            bucket = min(cap, bucket + GAIN)
+            bucket = min(cap, bucket + gain)
             cycle += 1
         present[word] = cycle
         bucket_seen[word] = bucket
-        bucket = min(cap, bucket - cost[word] + GAIN)
+        bucket = min(cap, bucket - cost[word] + gain)
         cycle += 1
 
     # Hold, release and close marks, as the last cycle in stage 2
@@ -330,7 +346,7 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
         stop_cost = (frame_old.end % LANES + 1 + END_COST) * SCALE
         bucket, cycle = entry[word]
         while bucket < stop_cost:
-            bucket = min(cap, bucket + GAIN)
+            bucket = min(cap, bucket + gain)
             cycle += 1
         stop_register = cycle + 1
         previous = word - 1
@@ -392,30 +408,35 @@ def simulate(pattern, count, first_lane, bucket_size, gap=0, burst=0, idle=0, tr
     return result
 
 
+def merge(worst, result, lane, placement):
+    if worst is None:
+        worst = dict(result)
+        worst["lane"] = lane
+        worst["placement"] = placement
+        return worst
+    if result["behind"] > worst["behind"]:
+        worst["behind"] = result["behind"]
+        worst["lane"] = lane
+        worst["placement"] = placement
+    if result["latency"] > worst["latency"]:
+        worst["latency"] = result["latency"]
+        worst["wait"] = result["wait"]
+    worst["completions"] = max(worst["completions"], result["completions"])
+    worst["rate"] = max(worst["rate"], result["rate"])
+    return worst
+
+
 def run_case(job):
-    pattern, bucket_size, runs = job
+    pattern, envelope, runs = job
     longest = max(run[1] for run in runs)
     worst = None
     for lane, count, gap, burst, idle in runs:
-        result = simulate(pattern, count, lane, bucket_size, gap, burst, idle)
+        result = simulate(pattern, count, lane, envelope, gap, burst, idle)
 
         # Short runs are dominated by the start-up burst
         if count < longest:
             result["rate"] = 0.0
-        if worst is None:
-            worst = dict(result)
-            worst["lane"] = lane
-            worst["placement"] = (gap, burst, idle)
-            continue
-        if result["behind"] > worst["behind"]:
-            worst["behind"] = result["behind"]
-            worst["lane"] = lane
-            worst["placement"] = (gap, burst, idle)
-        if result["latency"] > worst["latency"]:
-            worst["latency"] = result["latency"]
-            worst["wait"] = result["wait"]
-        worst["completions"] = max(worst["completions"], result["completions"])
-        worst["rate"] = max(worst["rate"], result["rate"])
+        worst = merge(worst, result, lane, (gap, burst, idle))
     return pattern, worst
 
 
@@ -455,28 +476,37 @@ def packed_runs(length, frames):
     return tuple(runs)
 
 
+def placements():
+    found = [(gap, 0, 0) for gap in VARIANT_GAPS]
+    found += [(0, burst, idle) for burst in VARIANT_BURSTS for idle in VARIANT_IDLES]
+    return found
+
+
 def variant_runs(frames):
     steady_frames = frames[2]
-    runs = []
-    for lane in VARIANT_LANES:
-        runs += [(lane, steady_frames, gap, 0, 0) for gap in VARIANT_GAPS]
-        runs += [(lane, steady_frames, 0, burst, idle)
-                 for burst in VARIANT_BURSTS for idle in VARIANT_IDLES]
-    return tuple(runs)
+    return tuple((lane, steady_frames) + placement
+                 for lane in VARIANT_LANES for placement in placements())
 
 
-def sweep(bucket_size, processes, frames, mixes=True):
+def beyond_released(kind, length, envelope):
+    """Streams that the released clock cannot carry but this one can."""
+    released = envelope_at(RELEASED_PERIOD)
+    return (line_rate_output(kind, length, released.gain) > 1
+            and line_rate_output(kind, length, envelope.gain) <= 1)
+
+
+def sweep(envelope, processes, frames, mixes=True):
     jobs = []
     for kind in KINDS:
         for length in length_list(kind):
-            jobs.append((((kind, length),), bucket_size, packed_runs(length, frames)))
+            jobs.append((((kind, length),), envelope, packed_runs(length, frames)))
     packed_count = len(jobs)
 
     variants = variant_runs(frames)
     for kind in KINDS:
         for length in length_list(kind):
-            if line_rate_output(kind, length) >= VARIANT_RATE:
-                jobs.append((((kind, length),), bucket_size, variants))
+            if line_rate_output(kind, length, envelope.gain) >= VARIANT_RATE:
+                jobs.append((((kind, length),), envelope, variants))
     variant_count = len(jobs) - packed_count
 
     # Where 400G brings more than one output word a cycle, long runs show
@@ -484,8 +514,8 @@ def sweep(bucket_size, processes, frames, mixes=True):
     overload = tuple((0, OVERLOAD_FRAMES) + run[2:] for run in variants if run[0] == 0)
     for kind in KINDS:
         for length in length_list(kind):
-            if line_rate_output(kind, length) > 1:
-                jobs.append((((kind, length),), bucket_size, overload))
+            if line_rate_output(kind, length, envelope.gain) > 1:
+                jobs.append((((kind, length),), envelope, overload))
     overload_count = len(jobs) - packed_count - variant_count
 
     if mixes:
@@ -497,13 +527,37 @@ def sweep(bucket_size, processes, frames, mixes=True):
                         if first_kind == second_kind and second_length <= first_length:
                             continue
                         pattern = ((first_kind, first_length), (second_kind, second_length))
-                        jobs.append((pattern, bucket_size, mix_runs))
+                        jobs.append((pattern, envelope, mix_runs))
+
+    # The streams that only a faster clock carries run from every start lane
+    # with every placement, and once long from lane 0, one job a start lane.
+    steady_frames = frames[2]
+    every = [(0, 0, 0)] + placements()
+    beyond_start = len(jobs)
+    for kind in KINDS:
+        for length in length_list(kind):
+            if not beyond_released(kind, length, envelope):
+                continue
+            for lane in range(LANES):
+                runs = tuple((lane, steady_frames) + placement for placement in every)
+                if lane == 0:
+                    runs += tuple((lane, OVERLOAD_FRAMES) + placement for placement in every)
+                jobs.append((((kind, length),), envelope, runs))
 
     results = run_jobs(jobs, processes)
     variant_end = packed_count + variant_count
     overload_end = variant_end + overload_count
-    return (results[:packed_count], results[packed_count:variant_end],
-            results[variant_end:overload_end], results[overload_end:])
+
+    beyond = {}
+    for pattern, result in results[beyond_start:]:
+        beyond[pattern] = merge(beyond.get(pattern), result, result["lane"], result["placement"])
+    return {
+        "packed": results[:packed_count],
+        "variant": results[packed_count:variant_end],
+        "overload": results[variant_end:overload_end],
+        "mix": results[overload_end:beyond_start],
+        "beyond": list(beyond.items()),
+    }
 
 
 def carried(result):
@@ -517,8 +571,9 @@ def choose_depth(needed):
     return min(fitting, key=lambda depth: (abs(depth - PLANNED_DEPTH), depth))
 
 
-def table(header, rows, widths):
-    lines = [".. list-table::", "   :header-rows: 1", "   :widths: " + " ".join(map(str, widths)), ""]
+def table(header, rows, widths, title=None):
+    lines = [".. list-table::" + (f" {title}" if title else ""), "   :header-rows: 1",
+             "   :widths: " + " ".join(map(str, widths)), ""]
     for row in [header] + rows:
         lines.append("   * - " + str(row[0]))
         for cell in row[1:]:
@@ -544,7 +599,7 @@ def span_text(first, last):
 def placement_text(placement):
     gap, burst, idle = placement
     if gap:
-        return f"{gap} idle lanes after each frame"
+        return f"{gap} idle lane{'s' if gap > 1 else ''} after each frame"
     if burst and idle:
         return f"bursts of {burst} from lane 0, {idle} idle cycles apart"
     if burst:
@@ -573,25 +628,82 @@ def grouped(rows, key):
     return groups
 
 
-def write_rst(path, bucket_size, frames, results, example):
-    packed, variants, overload, mixes = results
-    packed_rows = [(pattern[0], result) for pattern, result in packed]
-    variant_rows = [(pattern[0], result) for pattern, result in variants]
-    overload_rows = [(pattern[0], result) for pattern, result in overload]
-    packed_by_length = dict(packed_rows)
+def sort_key(key):
+    return KINDS.index(key[0]), key[1]
+
+
+def assess(envelope, results):
+    packed_rows = [(pattern[0], result) for pattern, result in results["packed"]]
+    variant_rows = [(pattern[0], result) for pattern, result in results["variant"]]
+    overload_rows = [(pattern[0], result) for pattern, result in results["overload"]]
+    beyond_rows = sorted(((pattern[0], result) for pattern, result in results["beyond"]),
+                         key=lambda row: sort_key(row[0]))
 
     uncarried = {key for key, result in packed_rows + variant_rows + overload_rows
                  if not carried(result)}
-    uncarried = sorted(uncarried, key=lambda key: (KINDS.index(key[0]), key[1]))
-    mix_rows = [(pattern, result) for pattern, result in mixes
+    uncarried = sorted(uncarried, key=sort_key)
+    mix_rows = [(pattern, result) for pattern, result in results["mix"]
                 if not any(key in uncarried for key in pattern)]
-    carried_results = [result for key, result in packed_rows + variant_rows if key not in uncarried]
+    uniform = [(key, result) for key, result in packed_rows + variant_rows + beyond_rows
+               if key not in uncarried]
+    carried_results = [result for _, result in uniform]
     carried_results += [result for _, result in mix_rows if carried(result)]
     needed = max(result["behind"] for result in carried_results)
-    depth = choose_depth(needed)
-    completions = max(result["completions"] for _, result in packed + variants + overload + mixes)
-    latency = max(result["latency"] for result in carried_results)
+    every = [result for part in results.values() for _, result in part]
+
+    # The streams that fill the queue to what the depth must give
+    fullest = sorted({key for key, result in uniform if result["behind"] == needed}, key=sort_key)
+    fullest_mixes = [pattern for pattern, result in mix_rows if result["behind"] == needed]
+    return {
+        "envelope": envelope,
+        "mixes": results["mix"],
+        "packed_rows": packed_rows,
+        "variant_rows": variant_rows,
+        "overload_rows": overload_rows,
+        "beyond_rows": beyond_rows,
+        "packed_by_length": dict(packed_rows),
+        "overload_by_length": dict(overload_rows),
+        "uncarried": uncarried,
+        "mix_rows": mix_rows,
+        "uniform_worst": max(result["behind"] for _, result in uniform),
+        "needed": needed,
+        "completions": max(result["completions"] for result in every),
+        "latency": max(result["latency"] for result in carried_results),
+        "fullest": fullest,
+        "fullest_mixes": fullest_mixes,
+    }
+
+
+def spans(keys):
+    """Runs of consecutive lengths of one kind, as text."""
+    groups = []
+    for kind, length in keys:
+        if groups and groups[-1][0] == kind and groups[-1][2] == length - 1:
+            groups[-1][2] = length
+        else:
+            groups.append([kind, length, length])
+    return [f"{KIND_NAMES[kind]} frames of {span_text(first, last)} bytes"
+            for kind, first, last in groups]
+
+
+def join_words(items):
+    if len(items) < 2:
+        return "".join(items)
+    return ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def write_rst(path, grades, frames, example):
+    several = len(grades) > 1
+    every_period = "both periods" if len(grades) == 2 else "every period"
     short_frames, long_frames, steady_frames, steady_long_frames = frames
+
+    def at(grade, comma=False):
+        if not several:
+            return ""
+        return f"At {grade['envelope'].period} ps, " if comma else f" at {grade['envelope'].period} ps"
+
+    def title(grade):
+        return f"At {grade['envelope'].period} ps" if several else None
 
     out = [
         ".. Generated by scripts/queue_bound.py from the tile's rules. Edit the script",
@@ -601,10 +713,19 @@ def write_rst(path, bucket_size, frames, results, example):
         "-------------------",
         "",
     ]
+    if several:
+        buckets = join_words([f"{grade['envelope'].bucket} bytes at {grade['envelope'].period} ps"
+                              for grade in grades])
+        envelope_text = (
+            "envelope, with its bucket of " + buckets + "). The tile's rules count cycles, "
+            "so the clock periods differ only in the bucket's gain and size. ")
+    else:
+        envelope_text = f"envelope, with its {grades[0]['envelope'].bucket}-byte bucket). "
     out.append(
         "The output queue is sized by running the tile's rules cycle by cycle on the "
         "densest streams that the 400G envelope admits (Carvel-SRE interface, 400G "
-        f"envelope, with its {bucket_size}-byte bucket). The upstream starts with a full "
+        + envelope_text +
+        "The upstream starts with a full "
         "bucket and sends a word in every cycle in which the bucket holds the word's "
         "cost, which rounds the line rate to whole cycles as the envelope does. Each word "
         "then goes through the hold and release, the keep mask, the close marks (the "
@@ -642,7 +763,7 @@ def write_rst(path, bucket_size, frames, results, example):
         "end word instead. Every run also checks this at every frame end.")
     out.append("")
 
-    out += example_section(example)
+    out += example_section(example, grades[0] if several else None)
 
     out.append("Frames back to back")
     out.append("~~~~~~~~~~~~~~~~~~~")
@@ -664,35 +785,41 @@ def write_rst(path, bucket_size, frames, results, example):
         "frames were run one per word at a fixed lane.")
     out.append("")
     out.append(
-        "The table gives the lengths that need two or more entries, a start lane at "
+        ("The tables give" if several else "The table gives") +
+        " the lengths that need two or more entries, a start lane at "
         "which the most words wait, and the worst latency in cycles from input "
         "register to output register with the hold wait that it contains. Every "
         f"length not listed needs at most one entry. Above {EXHAUSTIVE_TOP} bytes only "
         "the sampled lengths in each range were run.")
     out.append("")
-    body = []
-    for group in grouped(packed_rows, lambda result: result["behind"]):
-        if group["behind"] < 2:
-            continue
-        body.append([KIND_NAMES[group["kind"]], span_text(group["first"], group["last"]),
-                     group["behind"], group["lane"], group["latency"], group["wait"]])
-    out += table(["frames", "length (bytes)", "entries needed", "start lane",
-                  "worst latency", "hold wait"], body, [22, 18, 14, 12, 14, 12])
+    for grade in grades:
+        body = []
+        for group in grouped(grade["packed_rows"], lambda result: result["behind"]):
+            if group["behind"] < 2:
+                continue
+            body.append([KIND_NAMES[group["kind"]], span_text(group["first"], group["last"]),
+                         group["behind"], group["lane"], group["latency"], group["wait"]])
+        out += table(["frames", "length (bytes)", "entries needed", "start lane",
+                      "worst latency", "hold wait"], body, [22, 18, 14, 12, 14, 12], title(grade))
+    completions = max(grade["completions"] for grade in grades)
     out.append(
         f"No release from the hold completes more than {completions} output words in "
-        "any run, which agrees with the assembler's rules.")
+        + (f"any run at {'either period' if len(grades) == 2 else 'any period'}"
+           if several else "any run") +
+        ", which agrees with the assembler's rules.")
     out.append("")
 
     out.append("Idle lanes between frames")
     out.append("~~~~~~~~~~~~~~~~~~~~~~~~~")
     out.append("")
+    counts = join_words([f"{len(grade['variant_rows'])} lengths{at(grade)}" for grade in grades])
     out.append(
         "The envelope does not charge idle lanes, so an upstream that leaves a few "
         "lanes idle after a frame, or starts a frame at lane 0 of a fresh word, can "
         "send frames of some lengths closer to the line rate than packing them does. "
         "The queue comes closest to filling where frames at 400G give nearly one "
         "output word a cycle, so every length whose output at exactly 400G is at least "
-        f"{VARIANT_RATE} words a cycle ({len(variant_rows)} lengths) was also run with "
+        f"{VARIANT_RATE} words a cycle ({counts}) was also run with "
         f"1 to {VARIANT_GAPS[-1]} idle lanes after each frame, and in bursts of 1 to "
         f"{VARIANT_BURSTS[-1]} frames that each start at lane 0 of a fresh word with "
         f"{' or '.join(map(str, VARIANT_IDLES))} idle cycles between bursts. These runs "
@@ -701,56 +828,80 @@ def write_rst(path, bucket_size, frames, results, example):
         "needs more entries than packing, or makes the queue grow without bound, are "
         "listed below.")
     out.append("")
-    overload_by_length = dict(overload_rows)
-    body = []
-    for (kind, length), result in variant_rows:
-        packed_behind = packed_by_length[(kind, length)]["behind"]
-        if result["behind"] <= packed_behind and (kind, length) not in uncarried:
-            continue
-        entries = result["behind"]
-        if (kind, length) in uncarried:
-            entries = "grows"
-            result = overload_by_length.get((kind, length), result)
-        body.append([KIND_NAMES[kind], length, packed_by_length[(kind, length)]["behind"],
-                     entries, placement_text(result["placement"])])
-    if body:
-        out += table(["frames", "length (bytes)", "packed", "idle lanes",
-                      "worst placement"], body, [22, 16, 12, 12, 38])
-    else:
-        out.append("There are none.")
-        out.append("")
+    for grade in grades:
+        body = []
+        for (kind, length), result in grade["variant_rows"]:
+            packed_behind = grade["packed_by_length"][(kind, length)]["behind"]
+            if result["behind"] <= packed_behind and (kind, length) not in grade["uncarried"]:
+                continue
+            entries = result["behind"]
+            if (kind, length) in grade["uncarried"]:
+                entries = "grows"
+                result = grade["overload_by_length"].get((kind, length), result)
+            body.append([KIND_NAMES[kind], length, packed_behind, entries,
+                         placement_text(result["placement"])])
+        if body:
+            out += table(["frames", "length (bytes)", "packed", "idle lanes",
+                          "worst placement"], body, [22, 16, 12, 12, 38], title(grade))
+        else:
+            out.append(f"{at(grade, True)}there are none." if several else "There are none.")
+            out.append("")
 
     out.append("Mixes")
     out.append("~~~~~")
     out.append("")
-    if mixes:
-        worst_mix = max(mix_rows, key=lambda item: item[1]["behind"])
-        uniform = max(result["behind"] for key, result in packed_rows + variant_rows
-                      if key not in uncarried)
-        comparison = "more than" if worst_mix[1]["behind"] > uniform else "no more than"
-        others = [pattern for pattern, result in mix_rows if not carried(result)]
+    if grades[0]["mixes"]:
+        mixes = grades[0]["mixes"]
         out.append(
             "Streams that alternate two frames were run for every pair of lengths from "
             f"{MIX_LENGTHS[0]} to {MIX_LENGTHS[-1]} bytes in steps of {MIX_LENGTHS.step}, "
             f"every pairing of the three kinds, back to back for {short_frames} frames "
             f"from start lanes {', '.join(map(str, MIX_LANES[:-1]))} and {MIX_LANES[-1]} "
-            f"({len(mixes)} mixes). Mixes that contain a length from the next section "
-            f"are left out here ({len(mixes) - len(mix_rows)} of them). The worst of the "
-            f"others, {pattern_text(worst_mix[0])}, needs {worst_mix[1]['behind']} "
-            f"entries, {comparison} the worst uniform stream.")
+            f"({len(mixes)} mixes).")
+        for grade in grades:
+            mix_rows = grade["mix_rows"]
+            worst_mix = max(mix_rows, key=lambda item: item[1]["behind"])
+            comparison = ("more than" if worst_mix[1]["behind"] > grade["uniform_worst"]
+                          else "no more than")
+            left_out = len(grade["mixes"]) - len(mix_rows)
+            if several:
+                sentence = f"{at(grade, True)}"
+                if left_out:
+                    sentence += ("mixes that contain a length that no depth carries are left "
+                                 f"out ({left_out} of them), and the worst of the others")
+                else:
+                    sentence += "the worst mix"
+            else:
+                sentence = ("Mixes that contain a length from the next section are left out "
+                            f"here ({left_out} of them). The worst of the others")
+            out[-1] += (
+                f" {sentence}, {pattern_text(worst_mix[0])}, needs {worst_mix[1]['behind']} "
+                f"entries, {comparison} the worst uniform stream.")
         out.append("")
-        if others:
-            out.append(f"These mixes need more than {max(DEPTHS)} entries:")
-            out.append("")
-            out += [f"* {pattern_text(pattern)}" for pattern in others]
-            out.append("")
+        for grade in grades:
+            others = [pattern for pattern, result in grade["mix_rows"] if not carried(result)]
+            if others:
+                out.append(f"These mixes need more than {max(DEPTHS)} entries{at(grade)}:")
+                out.append("")
+                out += [f"* {pattern_text(pattern)}" for pattern in others]
+                out.append("")
 
     out.append("Streams that no depth carries")
     out.append("~~~~~~~~~~~~~~~~~~~~~~~~~~~~~")
     out.append("")
-    if uncarried:
+    for grade in grades:
+        uncarried = grade["uncarried"]
+        gain = grade["envelope"].gain
+        bucket_size = grade["envelope"].bucket
+        if not uncarried:
+            out.append(f"{at(grade, True)}every stream run is carried by a depth from "
+                       f"{min(DEPTHS)} to {max(DEPTHS)}." if several else
+                       f"Every stream run is carried by a depth from {min(DEPTHS)} to {max(DEPTHS)}.")
+            out.append("")
+            continue
         out.append(
-            "At these lengths frames at 400G bring more than one output word a cycle, "
+            "At these lengths frames at 400G bring more than one output word a cycle"
+            f"{at(grade)}, "
             "and a placement with idle lanes lets the envelope reach that rate, so the "
             "queue grows at any depth and frames end in overflow. The table gives the "
             "output at exactly 400G, the placement that filled the queue fastest, and "
@@ -758,26 +909,62 @@ def write_rst(path, bucket_size, frames, results, example):
         out.append("")
         body = []
         for kind, length in uncarried:
-            result = overload_by_length.get((kind, length), packed_by_length[(kind, length)])
-            body.append([KIND_NAMES[kind], length, f"{line_rate_output(kind, length):.3f}",
+            result = grade["overload_by_length"].get((kind, length),
+                                                     grade["packed_by_length"][(kind, length)])
+            body.append([KIND_NAMES[kind], length, f"{line_rate_output(kind, length, gain):.3f}",
                          placement_text(result["placement"]), result["behind"]])
         out += table(["frames", "length (bytes)", "output words a cycle at 400G",
-                      "placement", "entries at the end"], body, [16, 14, 18, 36, 16])
+                      "placement", "entries at the end"], body, [16, 14, 18, 36, 16], title(grade))
         end_word = LANES + END_COST
-        if bucket_size - end_word + GAIN / SCALE < end_word:
+        if bucket_size - end_word + gain / SCALE < end_word:
             out.append(
                 "Packed back to back, these streams stay below the line rate. Nearly "
                 f"every input word then holds a frame end and costs {end_word} bytes, "
                 f"and a {bucket_size}-byte bucket that has just paid {end_word} holds at "
-                f"most {bucket_size - end_word + GAIN / SCALE:.2f} a cycle later, so two "
+                f"most {bucket_size - end_word + gain / SCALE:.2f} a cycle later, so two "
                 "such words never arrive in consecutive cycles.")
-    else:
-        out.append(f"Every stream run is carried by a depth from {min(DEPTHS)} to {max(DEPTHS)}.")
-    out.append("")
+        out.append("")
+
+    released = envelope_at(RELEASED_PERIOD)
+    for grade in grades:
+        rows = grade["beyond_rows"]
+        if not rows:
+            continue
+        gain = grade["envelope"].gain
+        heading = f"{join_words(spans([key for key, _ in rows]))} at {grade['envelope'].period} ps"
+        heading = heading[0].upper() + heading[1:]
+        rates = [line_rate_output(kind, length, gain) for (kind, length), _ in rows]
+        released_rates = [line_rate_output(kind, length, released.gain) for (kind, length), _ in rows]
+        out.append(heading)
+        out.append("~" * len(heading))
+        out.append("")
+        out.append(
+            f"At {RELEASED_PERIOD} ps frames of these lengths at 400G bring "
+            f"{min(released_rates):.3f} to {max(released_rates):.3f} output words a cycle, "
+            f"and at {grade['envelope'].period} ps {min(rates):.3f} to {max(rates):.3f}, "
+            "which the output can carry. They were run from each of the 64 start lanes "
+            "back to back and with every placement above (1 to "
+            f"{VARIANT_GAPS[-1]} idle lanes after each frame, bursts of 1 to "
+            f"{VARIANT_BURSTS[-1]} with {' or '.join(map(str, VARIANT_IDLES))} idle cycles "
+            f"between them), {steady_frames} frames a run, and with each placement for "
+            f"{OVERLOAD_FRAMES} frames from lane 0. The table gives the entries that each "
+            "length needs, the first start lane and placement that reach them, and the "
+            "worst latency with the hold wait that it contains.")
+        out.append("")
+        body = []
+        for ((kind, length), result), rate in zip(rows, rates):
+            body.append([KIND_NAMES[kind], length, f"{rate:.3f}", result["behind"],
+                         result["lane"], placement_text(result["placement"]),
+                         result["latency"], result["wait"]])
+        out += table(["frames", "length (bytes)", "output words a cycle at 400G",
+                      "entries needed", "start lane", "placement", "worst latency",
+                      "hold wait"], body, [12, 10, 14, 12, 10, 22, 10, 10])
 
     out.append("Choice of depth")
     out.append("~~~~~~~~~~~~~~~")
     out.append("")
+    needed = max(grade["needed"] for grade in grades)
+    depth = choose_depth(needed)
     if depth is None:
         out.append(f"No depth from {min(DEPTHS)} to {max(DEPTHS)} carries every other stream, "
                    f"since the worst needs {needed} entries.")
@@ -788,27 +975,51 @@ def write_rst(path, bucket_size, frames, results, example):
             reason = "the smallest depth that carries them"
         else:
             reason = "the planned size"
-        out.append(
-            f"Every other stream needs at most {needed} entries behind the output "
-            f"register, so ``FIFO_DEPTH`` is {depth}, {reason}. While valid words arrive "
-            f"in every cycle the worst latency is then {PIPE} + {needed} = {PIPE + needed} "
-            f"cycles from input register to output register, within the limit of "
-            f"{LATENCY_LIMIT}. With the hold waits that the envelope's idle cycles add, "
-            f"the worst seen in these runs is {latency}.")
+        if several:
+            per_period = join_words(
+                [f"at most {grades[0]['needed']} entries behind the output register{at(grades[0])}"]
+                + [f"at most {grade['needed']}{at(grade)}" for grade in grades[1:]])
+            latencies = join_words([f"{grade['latency']}{at(grade)}" for grade in grades])
+            if len({grade["latency"] for grade in grades}) == 1:
+                latencies = f"{grades[0]['latency']} at {every_period}"
+            out.append(
+                f"Every other stream needs {per_period}, "
+                f"so ``FIFO_DEPTH`` is {depth}, {reason}. While valid words arrive "
+                f"in every cycle the worst latency is then {PIPE} + {needed} = {PIPE + needed} "
+                f"cycles from input register to output register, within the limit of "
+                f"{LATENCY_LIMIT}. With the hold waits that the envelope's idle cycles add, "
+                f"the worst seen in these runs is {latencies}.")
+            out.append("")
+            for grade in grades:
+                streams = spans(grade["fullest"])
+                if grade["fullest_mixes"]:
+                    streams.append(f"{len(grade['fullest_mixes'])} mixes")
+                out.append(
+                    f"{at(grade, True)}{grade['needed']} entries are needed only by "
+                    f"{join_words(streams)}.")
+        else:
+            out.append(
+                f"Every other stream needs at most {needed} entries behind the output "
+                f"register, so ``FIFO_DEPTH`` is {depth}, {reason}. While valid words arrive "
+                f"in every cycle the worst latency is then {PIPE} + {needed} = {PIPE + needed} "
+                f"cycles from input register to output register, within the limit of "
+                f"{LATENCY_LIMIT}. With the hold waits that the envelope's idle cycles add, "
+                f"the worst seen in these runs is {grades[0]['latency']}.")
     out.append("")
 
     with open(path, "w") as handle:
         handle.write("\n".join(wrap(out)).rstrip() + "\n")
-    return depth, needed, uncarried
+    return depth, needed
 
 
-def example_section(example):
+def example_section(example, grade=None):
     pattern, lane, result = example
     kind, length = pattern[0]
     out = ["Example", "~~~~~~~", ""]
+    clock = "" if grade is None else f" at {grade['envelope'].period} ps"
     out.append(
-        f"{KIND_NAMES[kind]} frames of {length} bytes, back to back from lane {lane}, show "
-        "the method. Cycles count from the first word on ``in_*``, so the input register "
+        f"{KIND_NAMES[kind]} frames of {length} bytes, back to back from lane {lane}{clock}, "
+        "show the method. Cycles count from the first word on ``in_*``, so the input register "
         "holds a word one cycle after the cycle given. The bucket is given as it stood "
         "when the word was sent. The kept bytes are those of the frame that ends in the "
         "word and of the one that starts in it. A word released in two parts gives "
@@ -831,10 +1042,10 @@ def example_section(example):
     return out
 
 
-def print_trace(pattern, lane, bucket_size, cycles, count, placement):
-    result = simulate(pattern, count, lane, bucket_size, *placement, trace=True)
-    print(f"# {pattern_text(pattern)}, first lane {lane}, bucket {bucket_size}, "
-          f"{placement_text(placement)}")
+def print_trace(pattern, lane, envelope, cycles, count, placement):
+    result = simulate(pattern, count, lane, envelope, *placement, trace=True)
+    print(f"# {pattern_text(pattern)}, first lane {lane}, {envelope.period} ps, "
+          f"bucket {envelope.bucket}, {placement_text(placement)}")
     print("# cycles count from the first word on in_*")
     print(f"{'word':>4} {'in':>4} {'cost':>4} {'bucket':>7} {'old':>4} {'new':>4} "
           f"{'reg':>4} {'rel':>5} {'enter':>5}  output words (cycle, ahead, latency, last)")
@@ -867,7 +1078,9 @@ def parse_pattern(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bucket", type=int, default=136)
+    parser.add_argument("--period", type=int, nargs="+", default=[RELEASED_PERIOD],
+                        help="clk_core periods in ps, one section of the RST each")
+    parser.add_argument("--bucket", type=int, help="bucket size in bytes at every period")
     parser.add_argument("--processes", type=int, default=2)
     parser.add_argument("--rst", help="write the RST section here")
     parser.add_argument("--summary", help="write every case's figures here")
@@ -884,41 +1097,51 @@ def main():
     parser.add_argument("--cycles", type=int, default=10, help="-1 for the whole trace")
     parser.add_argument("--frames", type=int, default=200, help="frames in a traced stream")
     args = parser.parse_args()
+    envelopes = [envelope_at(period, args.bucket) for period in args.period]
 
     try:
         if args.trace:
-            print_trace(parse_pattern(args.trace), args.lane, args.bucket, args.cycles,
+            print_trace(parse_pattern(args.trace), args.lane, envelopes[0], args.cycles,
                         args.frames, (args.gap, args.burst, args.idle))
             return 0
         frames = (args.short_frames, args.long_frames, args.steady_frames, args.steady_long_frames)
-        results = sweep(args.bucket, args.processes, frames, not args.no_mixes)
+        grades = [(envelope, sweep(envelope, args.processes, frames, not args.no_mixes))
+                  for envelope in envelopes]
     except ValueError as error:
         print(f"FAIL: envelope not feasible, {error}", file=sys.stderr)
         return 1
 
-    completions = max(result["completions"] for part in results for _, result in part)
-    if completions > 2:
-        print(f"FAIL: {completions} words complete in one cycle", file=sys.stderr)
-        return 1
+    for envelope, results in grades:
+        completions = max(result["completions"] for part in results.values() for _, result in part)
+        if completions > 2:
+            print(f"FAIL: {completions} words complete in one cycle at {envelope.period} ps",
+                  file=sys.stderr)
+            return 1
 
     if args.summary:
         with open(args.summary, "w") as handle:
-            handle.write("set pattern behind lane placement latency wait completions rate\n")
-            for name, part in zip(("packed", "variant", "overload", "mix"), results):
-                for pattern, result in part:
-                    placement = "/".join(map(str, result["placement"]))
-                    handle.write(f"{name} {'+'.join(f'{kind}:{length}' for kind, length in pattern)} "
-                                 f"{result['behind']} {result['lane']} {placement} "
-                                 f"{result['latency']} {result['wait']} {result['completions']} "
-                                 f"{result['rate']:.4f}\n")
+            handle.write("period set pattern behind lane placement latency wait completions rate\n")
+            for envelope, results in grades:
+                for name, part in results.items():
+                    for pattern, result in part:
+                        placement = "/".join(map(str, result["placement"]))
+                        handle.write(f"{envelope.period} {name} "
+                                     f"{'+'.join(f'{kind}:{length}' for kind, length in pattern)} "
+                                     f"{result['behind']} {result['lane']} {placement} "
+                                     f"{result['latency']} {result['wait']} {result['completions']} "
+                                     f"{result['rate']:.4f}\n")
 
     if args.rst:
+        assessed = [assess(envelope, results) for envelope, results in grades]
         example_pattern = (("sc0", 89),)
         example = (example_pattern, 0,
-                   simulate(example_pattern, 20, 0, args.bucket, trace=True))
-        depth, needed, uncarried = write_rst(args.rst, args.bucket, frames, results, example)
-        print(f"bucket {args.bucket}: {needed} entries needed, FIFO_DEPTH {depth}, "
-              f"not carried: {' '.join(f'{kind}:{length}' for kind, length in uncarried) or 'none'}")
+                   simulate(example_pattern, 20, 0, envelopes[0], trace=True))
+        depth, needed = write_rst(args.rst, assessed, frames, example)
+        for grade in assessed:
+            uncarried = " ".join(f"{kind}:{length}" for kind, length in grade["uncarried"])
+            print(f"{grade['envelope'].period} ps, bucket {grade['envelope'].bucket}: "
+                  f"{grade['needed']} entries needed, not carried: {uncarried or 'none'}")
+        print(f"FIFO_DEPTH {depth}, {needed} entries needed")
     return 0
 
 
