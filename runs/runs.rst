@@ -520,6 +520,26 @@ Commits name the RTL and scripts that the run used.
      -
      - 0
      - 288,830 instances; every project check passes
+   * - T18
+     - tile
+     - 4d68542
+     - routed at 888 ps, trial of the 1.125 GHz grade; sign-off slack, parasitics and electrical at 888 ps
+     - -11.2 (``in_valid`` into the input clock gates), 3 endpoints
+     - -32.6
+     - +5.4 (FF)
+     - none
+     - 0
+     - 32,801 instances, 51.4% utilization
+   * - P34
+     - top
+     - 4d68542
+     - routed at 888 ps on T18's views, trial of the 1.125 GHz grade; sign-off slack, parasitics and electrical at 888 ps
+     - met (0 at a lockup latch); flat at flip-flops and clock gates +16.2
+     - 0
+     - +2.7 (FF); flat -3.5 at ``scan_in[2]``
+     - none
+     - 0
+     - 27,743 instances; block 290,151
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
@@ -528,4 +548,5 @@ Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of
 ``release_signoff.rst`` (R1), ``top_correlation.rst`` (P9), ``ir_maps.rst`` (T12, P20),
 ``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20, P22), ``block_power.rst`` (T12, P20, P22), ``release_1_0.rst`` (R2),
 ``chain_ends.rst`` (P21, P22), ``release_1_1.rst`` (R3), ``boundary_baseline.rst`` (B1),
-``boundary_clock.rst`` (T13 to T17, P23 to P33), ``release_1_2.rst`` (R4, R5).
+``boundary_clock.rst`` (T13 to T17, P23 to P33), ``release_1_2.rst`` (R4, R5),
+``grade_1125_trial.rst`` (T18, P34).

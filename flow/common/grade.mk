@@ -18,27 +18,40 @@ GRADE_1125 := $(BUILD_DIR)/grade_1125
 .PHONY: grade-1125-layout
 grade-1125-layout:
 	$(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1125) CORE_PERIOD=$(GRADE_1125_PERIOD) \
-	  tile-final tile-views top-final
+	  grade-constraints tile-final tile-views top-final
 
-# Timing of the trial layouts in functional mode, read from the flow's own
-# extraction: the worst setup of each group of endpoints at SS, the tile alone
-# and the top flat, then the flat timing at SS and FF and the clock insertion.
-# Flat timing and insertion report a miss as FAIL and the target goes on; a
+# Sign-off's reading of the trial layouts at the grade's period: parasitics,
+# slack at every mode and corner and the electrical rules, with the released
+# limits and port budgets. A miss ends a run with SIGNOFF FAIL and the target
+# goes on; a run that gives no verdict, or an error, stops it.
+GRADE_1125_SIGNOFF := $(GRADE_1125)/signoff
+GRADE_1125_VARS = -D build=$(GRADE_1125) -D constraints=$(GRADE_1125)/constraints
+
+.PHONY: grade-1125-reading
+grade-1125-reading:
+	mkdir -p $(GRADE_1125_SIGNOFF)
+	$(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1125) CORE_PERIOD=$(GRADE_1125_PERIOD) grade-constraints
+	for level in tile top; do \
+	  signoff run signoff/carvel_$$level.toml --only parasitics,slack,electrical $(GRADE_1125_VARS) -j 4 \
+	    --out $(GRADE_1125_SIGNOFF)/carvel_$$level > $(GRADE_1125_SIGNOFF)/$$level.log 2>&1; \
+	  grep -E "^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF" $(GRADE_1125_SIGNOFF)/$$level.log; \
+	  grep -qE "^SIGNOFF (PARTIAL|FAIL) " $(GRADE_1125_SIGNOFF)/$$level.log || exit 1; \
+	  ! grep -q "^ERROR " $(GRADE_1125_SIGNOFF)/$$level.log || exit 1; \
+	done
+
+# Timing of the trial layouts in functional mode on sign-off's parasitics:
+# the worst setup of each group of endpoints at SS, the tile alone and the
+# top flat, then the flat timing at SS and FF and the clock insertion. Flat
+# timing and insertion report a miss as FAIL and the target goes on; a
 # session that gives no result stops it.
 GRADE_1125_TIMING := $(GRADE_1125)/timing
-GRADE_1125_READ = TILE_SIGNOFF_OUT=$(GRADE_1125_TIMING)/inputs/tile TOP_SIGNOFF_OUT=$(GRADE_1125_TIMING)/inputs/top \
+GRADE_1125_READ = TILE_SIGNOFF_OUT=$(GRADE_1125_SIGNOFF)/carvel_tile TOP_SIGNOFF_OUT=$(GRADE_1125_SIGNOFF)/carvel_top \
   FLAT_OUT=$(GRADE_1125_TIMING) TILE_SDC_DIR=$(GRADE_1125)/constraints/carvel_tile \
   FLAT_SDC_DIR=$(GRADE_1125)/constraints/carvel_top
 
 .PHONY: grade-1125-timing
 grade-1125-timing:
-	for level in tile top; do \
-	  results=$(abspath $(GRADE_1125))/$$level/orfs/results/asap7/$$level/base; \
-	  inputs=$(GRADE_1125_TIMING)/inputs/$$level; \
-	  mkdir -p $$inputs/layout $$inputs/parasitics; \
-	  ln -sfn $$results/6_final.v $$inputs/layout/final.v; \
-	  for corner in SS TT FF; do ln -sfn $$results/6_final.spef $$inputs/parasitics/$$corner.spef; done; \
-	done
+	mkdir -p $(GRADE_1125_TIMING)
 	$(MAKE) --no-print-directory path-groups $(GRADE_1125_READ) | tee $(GRADE_1125_TIMING)/groups.txt
 	{ $(MAKE) --no-print-directory flat-timing $(GRADE_1125_READ) FLAT_MODES=func FLAT_CORNERS="SS FF"; \
 	  $(MAKE) --no-print-directory clock-insertion $(GRADE_1125_READ) FLAT_CORNERS=SS; } \
@@ -75,6 +88,9 @@ $(GRADE_CONSTRAINTS)/%.sdc: constraints/%.sdc $(GRADE_CONSTRAINTS)/period.txt
 
 # $(1) level: the SDC of mode $(2) at that level
 grade_sdc = $(GRADE_CONSTRAINTS)/$(1)/$(2).sdc
+
+.PHONY: grade-constraints
+grade-constraints: $(foreach level,carvel_tile carvel_top,$(foreach mode,func shift,$(call grade_sdc,$(level),$(mode))))
 
 else
 
