@@ -251,9 +251,9 @@ Power and IR drop (estimates)
 -----------------------------
 
 The virus run at 888 ps (``+test=virus +period_ns=0.888``) on the routed
-trial tile draws 27.749 mW in the bench power script
-(``scripts/power_compare.sh`` with a list of that one run), against 26.137 mW
-at 943 ps on the same tile and 26.186 mW on T17 at 943 ps (R5). The virus
+trial tile draws 27.749 mW in the bench power script (``make
+grade-1125-power``, which runs it and the virus run at 943 ps), against
+26.137 mW at 943 ps on the same tile and 26.186 mW on T17 at 943 ps (R5). The virus
 sends one word every cycle, so its power follows the clock.
 
 The static drop below is an estimate. It scales R5's sign-off drop by the
