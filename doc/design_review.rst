@@ -363,3 +363,68 @@ who had no part in them, with only the requirements and the plan.
        asks for no register to be listed apart.
      - the plan
 
+
+Review of the 1.125 GHz grade
+-----------------------------
+
+The plan's section on the 1.125 GHz grade was read against the released
+runs (T17, P31), the bench and the queue derivation before the grade's first
+work began, looking for faults of budget and arithmetic. Timing budgets,
+insertion, skew, IR drop, the queue depth and the latency were worked again
+at 888 ps and held. G1 to G3 are open for the grade until its own sign-off
+and hand-off, and the column below names what covers each so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 888 ps the overflow run paces ports 0 to 3, 6 and 7 with non-MACsec
+       frames of 65 to 68 bytes, at 0.965 to 0.998 output words a cycle. A
+       fourth queue entry would need 293 bytes against the 269.2 that the
+       bucket allows, so nothing overflows and the run fails on correct RTL
+       ("no overflow at 65 to 70 bytes").
+     - high
+     - The bench paces its line from its period, and at 888 ps the paced
+       ports of the overflow test expect every frame whole, while the
+       unpaced ports and the frames lost whole after a missing end still
+       force overflows. The interface specification gives the envelope for
+       a period and keeps the 65 to 70 byte exception below 1.1236 GHz.
+     - bench run ``+test=speed_grade +period_ns=0.888`` (every paced port
+       0 frames lost, ports 4 and 5 160 and 137, every overflow counter
+       past 255); queue derivation at 888 ps; release run R6
+   * - G2
+     - The queue run's bursts of 71 to 73 byte frames fill the third queue
+       entry at 943 ps (229.45 bytes allowed against 222 to 228) but not at
+       888 ps (221.2), so the two planted queue faults pass a bench that
+       runs at 888 ps alone and the fault check fails. At 888 ps only
+       non-MACsec frames of 65 to 70 bytes fill that entry, in the derivation
+       and in an RTL probe.
+     - high
+     - The RTL counts cycles, not time, so each grade's sign-off runs the
+       bench at both periods and the queue faults stay caught by the 943 ps
+       runs. The bench's bucket follows the specification's rule at each
+       period (133 bytes at 888 ps).
+     - faults ``queue_no_write_through`` and ``queue_full_early`` caught by
+       ``+test=queue`` at 943 ps (tile release sign-off with the new bench,
+       R6); open for the grade's own sign-off
+   * - G3
+     - The plan promised no change of views, but the handed-off SDC
+       hard-codes 943 ps (the clock and the reset bound ``set_max_delay
+       943``), and the virus activity and IR maps are taken at 943 ps, which
+       understates the grade's drop by 6% (top 0.966% against 0.910%).
+     - medium
+     - GDS, LEF, Liberty and netlist are shared; SDC, virus activity and IR
+       maps are handed off for each grade. Every constraint figure that
+       follows the period comes from one setting (``core_period``), and make
+       writes a grade's constraints as that setting ahead of the released
+       files.
+     - constraints rebuilt T17 and P31 line for line; trial runs T18 and
+       P34 read at 888 ps from those constraints, with the drop estimated
+       at 888 ps (top 0.964%); open until the grade's hand-off writes its
+       own SDC, virus activity and IR maps

@@ -10,8 +10,8 @@ layouts of runs T17 (tile) and P31 (top) unless a row names another run.
 Placement and pins
 ------------------
 
-The block is one row of eight tiles over a strip of top logic, 624.2 by
-164.2 um, in R0. Signals use M1 to M7. M8 and M9 carry only power, and M7
+The block is one row of eight tiles over a strip of top logic, 624.24 by
+164.16 um, in R0. Signals use M1 to M7. M8 and M9 carry only power, and M7
 over the tiles carries only power straps.
 
 .. list-table:: Pins
@@ -199,7 +199,7 @@ abstract and timing models are also committed under ``views/carvel_tile``.
        kit has one set of extraction rules, so the three files are one
        extraction
    * - ``carvel_top_func.sdc``, ``carvel_top_shift.sdc``
-     - constraints of the functional and the scan shift mode
+     - constraints of the functional and the scan shift mode at 1.06 GHz
    * - ``carvel_tile.*``
      - the same views of the tile, for flat timing of the whole block
    * - ``carvel_top_bumps.csv``
@@ -213,6 +213,13 @@ For timing, use the top's models at SS with maximum RC for setup and at FF
 with minimum RC for hold, in the functional mode, and the shift mode at
 100 MHz. Sign-off timed the top with the tiles as their models, and the
 project's flat script timed the whole layout (``make flat-timing``).
+
+These views are those of the 1.06 GHz grade. The 1.125 GHz grade (plan,
+The 1.125 GHz grade) will share the GDS, LEF, Liberty and netlist of one
+layout and have its own SDC, virus activity and IR maps. Its constraints are
+the released ones with ``core_period`` set to 888 ahead of them, which make
+writes with ``CORE_PERIOD=888``. Its sign-off and hand-off have not been
+made yet; a trial of it is recorded in the runs (runs T18 and P34).
 
 Power virus
 -----------
@@ -235,10 +242,11 @@ Interface limits
 ----------------
 
 Non-MACsec frames of 65 to 70 bytes back to back at 400G need two output
-words each, 1.06 output words a cycle against one. The tile drops the words
+words each, 1.003 to 1.06 output words a cycle at 943 ps against one. The tile drops the words
 that do not fit, ends that frame with ``out_error``, counts it as an
 overflow and damages no other frame. Every other mix of a 400G line is
-carried (interface specification, 400G envelope).
+carried (interface specification, 400G envelope). From 1.1236 GHz up every
+mix is carried, which is the reason for the 1.125 GHz grade.
 
 Not checked
 -----------

@@ -298,7 +298,7 @@ and grew 6.4% (run T4), so the outline adds that.
      - 71.6 by 143.6 um
      - 66 by 131 um
    * - die
-     - 72.7 by 145.8 um (10,597 um2, goal at most 10,600)
+     - 72.68 by 145.80 um (10,597 um2, goal at most 10,600)
      -
    * - routed utilization (run T12)
      - 51.3%
@@ -331,7 +331,7 @@ Die
      - figure
      - limit or plan
    * - die
-     - 624.2 by 164.2 um (102,480 um2, goal at most 102,500)
+     - 624.24 by 164.16 um (102,475 um2, goal at most 102,500)
      - about 570 by 145 um in the plan
    * - channels between tiles
      - 5.1 um

@@ -96,7 +96,7 @@ after the tile's::
      - +875.7 ps
      - +872.8 ps
    * - die area (goal at most 102,500 um2)
-     - 102,480 um2
+     - 102,475 um2
      - 102,138 um2
    * - virus power, whole block
      - 214.7 mW
@@ -251,8 +251,8 @@ exceptions, sdc) wrote them to ``runs/signoff.csv`` first: hold 12.3 ps
      - +45.3 ps
      -
    * - die area (goal at most 102,500 um2)
-     - 102,480 um2
-     - 102,480 um2
+     - 102,475 um2
+     - 102,475 um2
    * - virus power, whole block
      - 214.7 mW
      - 214.7 mW

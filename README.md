@@ -30,7 +30,7 @@ Flat figures come from the project's scripts on the signed-off layouts.
 | `clk_cfg` insertion from the corner pin | <= 714 ps | 576.2 ps at SS, flat | P31 |
 | skew across all tiles | <= 100 ps | 80.5 ps at SS, flat | P31 |
 | tile utilization | 52% routed | 51.2% | T17 |
-| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,597 um2 (72.7 by 145.8 um), 102,480 um2 (624.2 by 164.2 um) | T17, P31 |
+| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,597 um2 (72.68 by 145.80 um), 102,475 um2 (624.24 by 164.16 um) | T17, P31 |
 | channels between tiles | <= 10 um | 5.1 um | P31 |
 | layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T17, P31 |
 | SLVT share | <= 28% at each level | tile 7.7%, top 3.8% | T17, P31 |
@@ -39,7 +39,7 @@ Flat figures come from the project's scripts on the signed-off layouts.
 | instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,664, top 27,518, block 288,830, held to the plan within 2% | T17, P31 |
 | scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | T17, P31 |
 | input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | |
-| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run; non-MACsec frames of 65 to 70 bytes overflow at any depth | P31 |
+| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run at 943 ps, where non-MACsec frames of 65 to 70 bytes overflow at any depth; 400.24 Gb/s at 888 ps in the speed grade's run, where none overflow | P31 |
 | `FIFO_DEPTH` | 2 to 5, planned 3 | 3 | T17 |
 
 The figures of T17 and P31 come from commit 754eb70 (see `runs/runs.rst`);
@@ -150,7 +150,8 @@ Open:
 - surviving mutants: tile 30, 96 and 103 differ only in behaviour that the
   interface specification leaves open; tile 31, 91, 98 and 99 and top 27
   are argued, not proved, to change no output; top 101, 102 and 113 hold a
-  register group's clock gate open, which changes power but no output;
+  register group's clock gate open, which was taken to change power but no
+  output (113 in fact changes `out_data` between words, see release 1.3);
 - electromigration, dynamic IR drop and crosstalk were not checked
   (`doc/integration.rst`, Not checked);
 - both die areas lie within 20 um2 of their outline goals.
@@ -193,7 +194,7 @@ Open:
   static and no vector-based or noise analysis was run
   (`doc/integration.rst`, Not checked);
 - both die areas lie within 20 um2 of their outline goals (10,597 of
-  10,600 um2 and 102,480 of 102,500 um2), so the outlines have no room to
+  10,600 um2 and 102,475 of 102,500 um2), so the outlines have no room to
   grow.
 
 ## Release 1.0
