@@ -67,7 +67,8 @@ The test command is `make ci` (run by `.ci/run`). It runs the sign-off
 command on the sources, the bench, coverage and the mutants at both levels,
 takes the tile and the top through global placement with their equivalence
 and floorplan checks, runs the early sign-off on both levels, and checks that
-the queue derivation in the plan is the one its script gives.
+the queue derivation in the plan is the one its script gives at
+both clock periods.
 
 `make signoff` builds both levels from the checkout to GDS, runs the sign-off
 command with the release bars (`--release`) on the tile and then on the
@@ -84,6 +85,13 @@ and `make grid-current` draw the static drop maps and list the grid currents
 from the sign-off runs' results. `make handoff` collects the views for chip
 integration with a manifest (see `doc/integration.rst`). Build results go to
 `build/`.
+
+`make grade-1125-layout` builds the trial layouts of the 1.125 GHz grade in
+`build/grade_1125`, with the released flow and the grade's constraints
+(`clk_core` at 888 ps). `make grade-1125-reading` has sign-off read them at
+888 ps, and `make grade-1125-timing`, `grade-1125-power` and
+`grade-1125-input-gates` give the flat timing, the virus power and the
+reading with SLVT input clock gates (`runs/grade_1125_trial.rst`).
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off, 1.6d), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
