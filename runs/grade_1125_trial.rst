@@ -252,9 +252,9 @@ Power and IR drop (estimates)
 
 The virus run at 888 ps (``+test=virus +period_ns=0.888``) on the routed
 trial tile draws 27.749 mW in the bench power script (``make
-grade-1125-power``, which runs it and the virus run at 943 ps), against
-26.137 mW at 943 ps on the same tile and 26.186 mW on T17 at 943 ps (R5). The virus
-sends one word every cycle, so its power follows the clock.
+grade-1125-power``), against 26.186 mW for T17 at 943 ps (R5). The virus
+sends one word every cycle, so its power follows the clock: the ratio is
+1.060, and 943/888 is 1.062.
 
 The static drop below is an estimate. It scales R5's sign-off drop by the
 ratio of the virus powers, which holds for the same grid and the same spread

@@ -58,14 +58,14 @@ grade-1125-timing:
 	  | tee $(GRADE_1125_TIMING)/flat.txt
 	! grep -q "error:" $(GRADE_1125_TIMING)/flat.txt
 
-# Bench power of the virus run on the trial tile at the grade's period and
-# at 943 ps, as in power-compare, for the estimate of the grade's drop
+# Bench power of the virus run at the grade's period on the trial tile, as
+# in power-compare, for the estimate of the grade's drop
 GRADE_1125_POWER := $(GRADE_1125)/power
 
 .PHONY: grade-1125-power
 grade-1125-power:
 	mkdir -p $(GRADE_1125_POWER)
-	printf '%s\n' "+test=virus +period_ns=0.$(GRADE_1125_PERIOD)" "+test=virus" > $(GRADE_1125_POWER)/runs.txt
+	echo "+test=virus +period_ns=0.$(GRADE_1125_PERIOD)" > $(GRADE_1125_POWER)/runs.txt
 	set -o pipefail; FLOW_HOME=$(FLOW_HOME) POWER_JOBS=2 POWER_LIBS="$(strip $(KIT_TYPICAL_LIBS))" \
 	  scripts/power_compare.sh $(GRADE_1125_POWER)/work \
 	  $(GRADE_1125)/tile/orfs/results/asap7/tile/base/6_final.v \
