@@ -7,6 +7,7 @@ BUILD_DIR ?= build
 include tools/tools.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
+include tools/mutant_proofs.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/flat.mk
@@ -39,6 +40,7 @@ help:
 	@echo "make shift-sim-tile, shift-sim-top  a pattern through every scan chain of the routed netlists"
 	@echo "make signoff       both levels to GDS, the sign-off command on each, and the checks above"
 	@echo "make handoff       the views for chip integration, in build/handoff"
+	@echo "make mutant-proofs proofs that the surviving mutants of the tile change no output (about two hours)"
 
 # Output queue sizing at both clk_core periods, generated into the plan
 QUEUE_PERIODS := 943 888
