@@ -540,6 +540,16 @@ Commits name the RTL and scripts that the run used.
      - none
      - 0
      - 27,743 instances; block 290,151
+   * - R6
+     - both
+     - 73f4bed
+     - ``make signoff`` from a clean checkout of release 1.3: SIGNOFF PASS at both levels; the last two of 14 steps stopped on a full disk and passed when run again (see ``release_1_3.rst``)
+     - tile +48.9; top met
+     - 0
+     - tile +7.0, top +4.9 (FF)
+     -
+     - 0
+     - 288,830 instances; every project check passes
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
@@ -549,4 +559,4 @@ Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of
 ``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20, P22), ``block_power.rst`` (T12, P20, P22), ``release_1_0.rst`` (R2),
 ``chain_ends.rst`` (P21, P22), ``release_1_1.rst`` (R3), ``boundary_baseline.rst`` (B1),
 ``boundary_clock.rst`` (T13 to T17, P23 to P33), ``release_1_2.rst`` (R4, R5),
-``grade_1125_trial.rst`` (T18, P34).
+``grade_1125_trial.rst`` (T18, P34), ``release_1_3.rst`` (R6).

@@ -12,7 +12,7 @@ drop under a power virus.
 
 ![The routed top: eight tiles over the strip](runs/top_routed.png)
 
-**Status: both levels give SIGNOFF PASS with the release bars, and the project's own checks pass on the same layouts.** The strip tile (run T17) and the top with its eight tiles (run P31) each passed a whole run of the sign-off command with `--release`, in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from a clean checkout (run R5). The project's checks (instances, SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power, IR maps) pass on those layouts, and the pending list is empty. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
+**Status: both levels give SIGNOFF PASS with the release bars, and the project's own checks pass on the same layouts.** The strip tile (run T17) and the top with its eight tiles (run P31) each passed a whole run of the sign-off command with `--release`, in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from a clean checkout (run R6, release 1.3). The bench now runs at 943 ps and, in one run, at 888 ps for the 1.125 GHz grade, which has a trial layout but is not signed off. The project's checks (instances, SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power, IR maps) pass on those layouts, and the pending list is empty. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Flat figures come from the project's scripts on the signed-off layouts.
 | layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T17, P31 |
 | SLVT share | <= 28% at each level | tile 7.7%, top 3.8% | T17, P31 |
 | static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.359%, top 0.910%; 1.57% at 1.25 times | T17, P31 |
-| virus power draws the most | more than any bench run, same routed netlist | tile: virus 26.2 mW, next run 12.4 mW, sustained 400G mix 12.1 mW; top's own cells: virus 13.0 mW, next run 8.1 mW, sustained 6.5 mW; whole block: virus 221.8 mW, next run 108.2 mW, with each tile taken from its own port | T17, P31 |
+| virus power draws the most | more than any bench run, same routed netlist | tile: virus 26.2 mW, next run 12.9 mW (the 888 ps run), sustained 400G mix 12.1 mW; top's own cells: virus 13.0 mW, next run 8.1 mW, sustained 6.5 mW; whole block: virus 221.8 mW, next run 111.3 mW, with each tile taken from its own port | T17, P31 |
 | instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,664, top 27,518, block 288,830, held to the plan within 2% | T17, P31 |
 | scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | T17, P31 |
 | input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | |
@@ -98,6 +98,75 @@ sign-off, 1.6d), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Verilator and Yosys, and the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`. Only a `signoff` run that ends in SIGNOFF
 PASS signs a level off.
+
+## Release 1.3
+
+Release 1.3 is commit 73f4bed, with the documents and run records of the
+commits after it. It prepares the 1.125 GHz grade (plan, The 1.125 GHz
+grade) and leaves the released build as it was: the RTL, the flow and the
+layouts are those of release 1.2 (runs T17 and P31), and the constraints now
+take `clk_core`'s period from one setting. `make signoff` from a clean
+checkout of 73f4bed with an empty build folder gave SIGNOFF PASS at both
+levels and rebuilt both DEFs line for line. Its last two steps stopped when
+the machine's disk filled and passed when run again in the same build folder
+(run R6, `runs/release_1_3.rst`).
+
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| mutants caught, tile: all, control | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
+| mutants caught, top: all, control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 |
+| bench runs | 12 at 943 ps | 11 at 943 ps (the two random runs joined), 1 at 888 ps |
+| sustained line rate | 400.17 Gb/s at 943 ps | 400.17 Gb/s at 943 ps, 400.24 Gb/s at 888 ps |
+| frames lost to overflow on the paced 65 to 70 byte ports | 32 to 58 a port at 943 ps | the same at 943 ps, none at 888 ps |
+| queue derivation | 943 ps: depth 3 carries every 400G mix but back-to-back non-MACsec frames of 65 to 70 bytes | also 888 ps: depth 3 carries every mix, and those frames reach 3 entries |
+| bench power, next run after the virus: tile, top's cells, block | 12.4, 8.1, 108.2 mW | 12.9, 8.1, 111.3 mW (the 888 ps run on tile and block) |
+| CI | 1,037 s | 1,292 s (rehearsal, beside R6's last step) |
+
+The trial of the grade (runs T18 and P34, `runs/grade_1125_trial.rst`) is a
+trial, not a release:
+
+| figure at 888 ps | T17, P31 | trial T18, P34 |
+|---|---|---|
+| tile setup at SS, sign-off | -6.1 ps | -11.2 ps, only at `in_valid` into the input clock gates; +9.0 ps with those gates in SLVT |
+| top setup at flip-flops and clock gates, flat | -33.4 ps | +16.2 ps |
+| hold at FF: tile, top (sign-off), flat | | +5.4, +2.7, -3.5 ps (`scan_in` into tile 0) |
+| insertion of `clk_core`, `clk_cfg`, skew over the tiles (SS) | | 582.0, 575.5, 93.9 ps |
+| instances: tile, top, block | | 32,801, 27,743, 290,151 |
+| tile utilization; SLVT share of tile and top | | 51.4%; 8.1%, 4.5% |
+| block virus power, top static drop (estimates) | | 230.6 mW, 0.964% |
+
+Closed in this release:
+
+- the bench paces its line from its clock period, every run at 943 ps gives
+  the same outputs as before cycle for cycle, and the run at 888 ps carries
+  every 65 to 70 byte frame whole while the unpaced ports still overflow;
+- the specification gives the 400G envelope for a period and the queue
+  derivation runs at both periods, checked in CI;
+- top mutant 113 is caught, since the specification now says what
+  `out_data` holds between words;
+- tile mutants 31, 91, 98 and 99 and top mutant 27 are proved to change no
+  output, by the project's own sequential proofs (`make mutant-proofs`);
+  sign-off, whose own proof does not finish, still counts them as
+  survivors;
+- every constraint figure that follows the period comes from one setting;
+- the top's die area is given as measured, 102,475 um2.
+
+Open:
+
+- the 1.125 GHz grade is not signed off: its limits are not yet in the
+  project, its trial tile misses at `in_valid` by 11.2 ps and its flat hold
+  at the top's `scan_in` pins by 3.5 ps, and its SDC, virus activity and IR
+  maps are not handed off (review G1 to G3);
+- surviving mutants: tile 30, 96 and 103 change only what the interface
+  specification leaves open (sections Latency, Outcomes, Clocks and resets,
+  Reset of a tile); top 101 and 102 (102 and 103 in R6's numbering) hold the
+  input register's clock gates open, which no port shows; the equivalence
+  checker ended undecided on the five proved mutants;
+- the shift mode's mean arrival lies 2.0 ps (FF) and 2.7 ps (SS) from the
+  functional one, as in release 1.2;
+- electromigration, dynamic IR drop and crosstalk were not checked
+  (`doc/integration.rst`, Not checked);
+- both die areas lie within 25 um2 of their outline goals.
 
 ## Release 1.2
 
@@ -162,7 +231,7 @@ Open:
   output (113 in fact changes `out_data` between words, see release 1.3);
 - electromigration, dynamic IR drop and crosstalk were not checked
   (`doc/integration.rst`, Not checked);
-- both die areas lie within 20 um2 of their outline goals.
+- both die areas lie within 25 um2 of their outline goals.
 
 ## Release 1.1
 
@@ -201,7 +270,7 @@ Open:
   and crosstalk were not checked either, because sign-off's drop check is
   static and no vector-based or noise analysis was run
   (`doc/integration.rst`, Not checked);
-- both die areas lie within 20 um2 of their outline goals (10,597 of
+- both die areas lie within 25 um2 of their outline goals (10,597 of
   10,600 um2 and 102,475 of 102,500 um2), so the outlines have no room to
   grow.
 
