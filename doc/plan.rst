@@ -196,6 +196,16 @@ data registers have no reset, and the valid and state registers have a
 synchronous one. When the reset starts while an output frame is open, the
 output register loads one closing word instead of clearing.
 
+So the input register's data is clocked only in cycles with ``in_valid``
+high and in reset, and the output register's data only when it loads a word
+to be shown and in reset, when it loads zero. The bench checks the second at
+the ports, since ``out_data`` then holds its last word between words
+(Carvel-SRE interface, Output queue). The first shows at no port: every
+register that reads the input register's data loads only when its valid bit
+is high or in reset, and then sees the same data with the gate open. A held
+open input gate costs power alone, which is why two of the top's mutants
+survive the bench.
+
 Top
 ---
 
