@@ -515,11 +515,17 @@ registers and the tile have a whole ``clk_core`` period, because every
    * - ports
      - budget
      - derivation
-   * - ``in_*``
+   * - ``in_data``, ``in_sof*``, ``in_eof*``
      - 595 in
      - 425 at the die pin, plus 170 for the driver, the top's delay cell,
        the strip wire and the top's hold buffers in front of some bits
        (at most 136.5 ps at SS in run P20, 85.0 ps on average)
+   * - ``in_valid``
+     - 545 in
+     - 425 at the die pin, plus the 104 ps that the top spends on this
+       pin's path at SS, which has no hold delay cell, and 16 of margin.
+       Flat timing read the tiles' ``in_valid`` paths 66 ps better than the
+       tile alone at the 595 of the other inputs, in runs P31 and P34 alike
    * - ``out_*``
      - 630 out
      - 470 at the die pin, plus 160 for the wire, the top's port buffer on

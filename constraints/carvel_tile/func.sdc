@@ -35,8 +35,13 @@ set outside [at_mean_arrival clk_core]
 # The top's budget of 425 at its die pins, plus 170 that the top spends up to
 # this pin at SS: the driver, its delay cell, 15 um of wire and the hold
 # delay that it adds in front of some bits (plan, Port budgets).
-set_input_delay {*}$outside -max 595 [get_ports {in_*}]
+set_input_delay {*}$outside -max 595 [get_ports {in_data* in_sof* in_eof*}]
 set_input_delay {*}$outside -min 0 [get_ports {in_*}]
+
+# in_valid passes no hold delay cell, and the top's share of its path was
+# 104 ps at SS in both routed tops, so its budget is 425 plus that share and
+# 16 ps of margin (plan, Port budgets).
+set_input_delay {*}$outside -max 545 [get_ports in_valid]
 
 # Stream output
 # The top's budget of 470 at its die pins, plus 160 that the top spends from

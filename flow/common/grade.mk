@@ -1,116 +1,48 @@
-# Constraints of a speed grade
-# CORE_PERIOD, in ps, selects a speed grade's clk_core period. A grade's
-# constraints for a level and mode are the released file with that one
-# setting put ahead of it, so every other figure has a single source. Left
-# unset, each level reads the released files from constraints/ directly.
+# Speed grades
+# One layout serves both grades. It is built at the faster grade's clk_core
+# period, and each grade's sign-off and checks read it with its own
+# constraints. A grade's constraints for a level and mode are the released
+# file with the grade's period as its one setting (core_period), so every
+# other figure has a single source. The 1.06 GHz grade reads the released
+# files as they stand, since their default period is its own.
 
 ifndef GRADE_MK
 GRADE_MK := 1
 
 BUILD_DIR ?= build
 
-# Speed grades by name
-GRADE_1125_PERIOD := 888
-GRADE_1125 := $(BUILD_DIR)/grade_1125
+GRADES := 1060 1125
+GRADE_PERIOD_1060 := 943
+GRADE_PERIOD_1125 := 888
+GRADE_SUFFIX_1060 :=
+GRADE_SUFFIX_1125 := _1125
 
-# Trial layouts of the 1.125 GHz grade, built by the released flow in a
-# folder of their own with only the period changed
-.PHONY: grade-1125-layout
-grade-1125-layout:
-	$(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1125) CORE_PERIOD=$(GRADE_1125_PERIOD) \
-	  grade-constraints tile-final tile-views top-final
+# The layout's own grade
+LAYOUT_GRADE ?= 1125
 
-# Sign-off's reading of the trial layouts at the grade's period: parasitics,
-# slack at every mode and corner and the electrical rules, with the released
-# limits and port budgets. A miss ends a run with SIGNOFF FAIL and the target
-# goes on; a run that gives no verdict, or an error, stops it.
-GRADE_1125_SIGNOFF := $(GRADE_1125)/signoff
-GRADE_1125_VARS = -D build=$(GRADE_1125) -D constraints=$(GRADE_1125)/constraints
+# $(1) grade: its clk_core period in ps, and its sign-off name of level $(2)
+grade_period = $(GRADE_PERIOD_$(1))
+grade_config = carvel_$(2)$(GRADE_SUFFIX_$(1))
 
-.PHONY: grade-1125-reading
-grade-1125-reading:
-	mkdir -p $(GRADE_1125_SIGNOFF)
-	$(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1125) CORE_PERIOD=$(GRADE_1125_PERIOD) grade-constraints
-	for level in tile top; do \
-	  signoff run signoff/carvel_$$level.toml --only parasitics,slack,electrical $(GRADE_1125_VARS) -j 4 \
-	    --out $(GRADE_1125_SIGNOFF)/carvel_$$level > $(GRADE_1125_SIGNOFF)/$$level.log 2>&1; \
-	  grep -E "^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF" $(GRADE_1125_SIGNOFF)/$$level.log; \
-	  grep -qE "^SIGNOFF (PARTIAL|FAIL) " $(GRADE_1125_SIGNOFF)/$$level.log || exit 1; \
-	  ! grep -q "^ERROR " $(GRADE_1125_SIGNOFF)/$$level.log || exit 1; \
-	done
+# $(1) grade: the folder of its constraints, one subfolder a level
+grade_sdc_dir = $(if $(filter 943,$(call grade_period,$(1))),constraints,$(BUILD_DIR)/constraints/$(call grade_period,$(1)))
 
-# Timing of the trial layouts in functional mode on sign-off's parasitics:
-# the worst setup of each group of endpoints at SS, the tile alone and the
-# top flat, then the flat timing at SS and FF and the clock insertion. Flat
-# timing and insertion report a miss as FAIL and the target goes on; a
-# session that gives no result stops it.
-GRADE_1125_TIMING := $(GRADE_1125)/timing
-GRADE_1125_READ = TILE_SIGNOFF_OUT=$(GRADE_1125_SIGNOFF)/carvel_tile TOP_SIGNOFF_OUT=$(GRADE_1125_SIGNOFF)/carvel_top \
-  FLAT_OUT=$(GRADE_1125_TIMING) TILE_SDC_DIR=$(GRADE_1125)/constraints/carvel_tile \
-  FLAT_SDC_DIR=$(GRADE_1125)/constraints/carvel_top
+# $(1) level, $(2) mode: the layout's SDC
+grade_sdc = $(call grade_sdc_dir,$(LAYOUT_GRADE))/$(1)/$(2).sdc
 
-.PHONY: grade-1125-timing
-grade-1125-timing:
-	mkdir -p $(GRADE_1125_TIMING)
-	$(MAKE) --no-print-directory path-groups $(GRADE_1125_READ) | tee $(GRADE_1125_TIMING)/groups.txt
-	{ $(MAKE) --no-print-directory flat-timing $(GRADE_1125_READ) FLAT_MODES=func FLAT_CORNERS="SS FF"; \
-	  $(MAKE) --no-print-directory clock-insertion $(GRADE_1125_READ) FLAT_CORNERS=SS; } \
-	  | tee $(GRADE_1125_TIMING)/flat.txt
-	! grep -q "error:" $(GRADE_1125_TIMING)/flat.txt
+GRADE_SDC_FILES := $(foreach grade,$(GRADES),$(if $(filter constraints,$(call grade_sdc_dir,$(grade))),,\
+  $(foreach level,carvel_tile carvel_top,$(foreach mode,func shift,$(call grade_sdc_dir,$(grade))/$(level)/$(mode).sdc))))
 
-# Bench power of the virus run at the grade's period on the trial tile, as
-# in power-compare, for the estimate of the grade's drop
-GRADE_1125_POWER := $(GRADE_1125)/power
-
-.PHONY: grade-1125-power
-grade-1125-power:
-	mkdir -p $(GRADE_1125_POWER)
-	echo "+test=virus +period_ns=0.$(GRADE_1125_PERIOD)" > $(GRADE_1125_POWER)/runs.txt
-	set -o pipefail; FLOW_HOME=$(FLOW_HOME) POWER_JOBS=2 POWER_LIBS="$(strip $(KIT_TYPICAL_LIBS))" \
-	  scripts/power_compare.sh $(GRADE_1125_POWER)/work \
-	  $(GRADE_1125)/tile/orfs/results/asap7/tile/base/6_final.v \
-	  $(GRADE_1125)/tile/orfs/results/asap7/tile/base/6_final.spef \
-	  $(GRADE_1125)/constraints/carvel_tile/func.sdc $(GRADE_1125_POWER)/runs.txt \
-	  | tee $(GRADE_1125_POWER)/compare.log
-
-# The trial tile's in_valid paths with the input group's clock gates in SLVT,
-# a reading that changes no layout
-.PHONY: grade-1125-input-gates
-grade-1125-input-gates:
-	mkdir -p $(GRADE_1125_TIMING)
-	LAYOUT_ODB=$(GRADE_1125)/tile/orfs/results/asap7/tile/base/6_final.odb \
-	  LAYOUT_SPEF=$(GRADE_1125)/tile/orfs/results/asap7/tile/base/6_final.spef \
-	  LAYOUT_SDC=$(GRADE_1125)/constraints/carvel_tile/func.sdc LAYOUT_LIBS="$(KIT_SLOW_LIBS)" \
-	  $(PNR_RUN) scripts/input_gates.tcl > $(GRADE_1125_TIMING)/input_gates.log 2>&1 \
-	  || { tail -5 $(GRADE_1125_TIMING)/input_gates.log; exit 1; }
-	grep "^Result: " $(GRADE_1125_TIMING)/input_gates.log
-
-ifdef CORE_PERIOD
-
-GRADE_CONSTRAINTS := $(BUILD_DIR)/constraints
-
-# The period's record changes only when the period does, so that the
-# grade's files are written again on a new period and not on a new date.
-$(GRADE_CONSTRAINTS)/period.txt: stage-inputs
+# A generated file is written again only when its content changes, so that
+# a new date alone starts no stage. The period is the folder's name.
+$(BUILD_DIR)/constraints/%.sdc: stage-inputs
 	@mkdir -p $(@D)
-	@echo "$(CORE_PERIOD)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(GRADE_CONSTRAINTS)/%.sdc: constraints/%.sdc $(GRADE_CONSTRAINTS)/period.txt
-	mkdir -p $(@D)
-	{ echo "# Generated by make from $< for a clk_core period of $(CORE_PERIOD) ps"; \
-	  echo "set core_period $(CORE_PERIOD)"; echo; cat $<; } > $@
-
-# $(1) level: the SDC of mode $(2) at that level
-grade_sdc = $(GRADE_CONSTRAINTS)/$(1)/$(2).sdc
+	@period=$$(echo $* | cut -d/ -f1); source=constraints/$$(echo $* | cut -d/ -f2-).sdc; \
+	  { echo "# Generated by make from $$source for a clk_core period of $$period ps"; \
+	    echo "set core_period $$period"; echo; cat $$source; } > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: grade-constraints
-grade-constraints: $(foreach level,carvel_tile carvel_top,$(foreach mode,func shift,$(call grade_sdc,$(level),$(mode))))
-
-else
-
-grade_sdc = constraints/$(1)/$(2).sdc
-
-endif
+grade-constraints: $(GRADE_SDC_FILES)
 
 endif
