@@ -1,8 +1,8 @@
 # Clock offset of the register groups behind the stream's first stages
 # The stream enters the input register at the tile's south edge and passes
-# stages 1 to 3 as plain register copies, so stages 0 to 3 keep the tree's
-# own arrival, and every later stage's clock gate takes its clock through
-# two more buffers. The top holds its strip registers back to the same
+# stages 1 to 3 as plain register copies, so stages 0 to 3 keep about the
+# tree's own arrival, and every later stage's clock gate takes its clock
+# through two more buffers. The top holds its strip registers back to the same
 # degree, so the input stages are clocked ahead of the mean arrival that the
 # stream's hold counts from (plan, Clock). The event register stays with the first stages, since its
 # outputs end at the counters' clock gates in the top's strip, whose setup
@@ -57,3 +57,88 @@ foreach gate $gates {
   incr index
 }
 puts "Clock groups: of the $index clock gates after stage 3, [dict get $counts 2] take 2 more buffers and [dict get $counts 3] take 3"
+
+# Padding of the first stages
+# The tree reaches a few clock gates of the first stages through short
+# branches, and their registers come up to 18 ps ahead of the group's mean,
+# which widens the tile's clock spread (run T18). The gate furthest ahead
+# takes one buffer, about 22 ps at SS, and this repeats until none lies more
+# than pad_margin ahead of the group's mean before padding. Gates are padded
+# one at a time and after the later stages' buffers, because a buffer loads
+# the leaf net less than a gate's clock pin does and moves the other gates
+# on that net by up to 13 ps. The step runs once for each tree, since the
+# mean that it measures from rises with each buffer.
+set pad_margin $::env(TILE_PAD_MARGIN)
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend sinks [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[clock_sinks [$output getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set early_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [early_gate [$inst getName]]} {
+    lappend early_gates $inst [clock_sinks [[$inst findITerm GCLK] getNet]]
+  }
+}
+if {![llength $early_gates]} {
+  error "Clock groups: no clock gate in the first stages"
+}
+
+# The event register keeps the tree's arrival, for the top's setup above.
+estimate_parasitics -placement
+set padded 0
+while {$padded < [llength $early_gates] / 2} {
+  set arrivals {}
+  set first ""
+  foreach {gate pins} $early_gates {
+    set gate_arrivals {}
+    foreach pin $pins {
+      lappend gate_arrivals [get_property $pin arrival_max_rise]
+    }
+    lappend arrivals {*}$gate_arrivals
+    set gate_mean [mean_of $gate_arrivals]
+    if {[string match u_queue.u_events.* [$gate getName]]} {
+      continue
+    }
+    if {$first eq "" || $gate_mean < $first_mean} {
+      set first $gate
+      set first_mean $gate_mean
+    }
+  }
+  if {$padded == 0} {
+    set early_mean [mean_of $arrivals]
+  }
+  if {$first_mean > $early_mean - $pad_margin} {
+    break
+  }
+  set box [$first getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set net [[$first findITerm CLK] getNet]
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+    -load_pins [get_pins [$first getName]/CLK] -location $location \
+    -buffer_name clock_early_$padded -net_name clock_early_$padded
+  incr padded
+  estimate_parasitics -placement
+}
+puts [format "Clock groups: %d clock gates of the first stages take 1 more buffer, group mean %.1f ps before and %.1f after" \
+  $padded $early_mean [mean_of $arrivals]]

@@ -62,6 +62,10 @@ export PRE_DETAIL_PLACE_TCL = $(TILE_ROOT)/flow/common/repair.tcl
 # Timing is repaired in the hook once the port budgets follow the tree. The
 # hold margin covers the 4 to 6 ps by which hold inside a block reads worse
 # in the flat timing of the top.
+# Clock gates of the first stages whose registers the tree left more than
+# this many ps ahead of their group's mean take one buffer more
+# (flow/tile/clock_groups.tcl).
+export TILE_PAD_MARGIN ?= 6
 export CTS_ARGS = $(CTS_SKEW_ARGS) -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/after_clock_tree.tcl
