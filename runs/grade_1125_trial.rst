@@ -240,6 +240,13 @@ ps flat in P31). The smallest fix is physical: a hold delay on those three
 nets at the top, by the routed repair with a margin that covers the flat
 difference, or a routed ECO.
 
+Correction, from the closure of the grade (``grade_1125_closure.rst``): the
++2.7 ps above is the top's least hold anywhere, at a strip register, and not
+its reading at these pins, which is +13.0 to +16.0 ps. The flat timing
+counted the top's port budgets from a register near the mean of every
+register, the tiles' included, and not from the strip's, as the plan and
+sign-off do. That alone moved these pins by 15.3 ps.
+
 The skew over the tiles' registers is 93.9 ps against 100 ps, up from 80.5
 ps, because the trial tile's own tree spreads 81.7 ps against 70.4 ps. It
 meets the limit but leaves little for the next build.

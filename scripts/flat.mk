@@ -96,7 +96,8 @@ path-groups:
 
 # Each check must fail on a bad input: the tile's fast parasitics missing,
 # the slow sequential cells of one flavor missing, the top's first net
-# taken out of its slow parasitics, one tile's clock tree slowed on the late
+# taken out of its slow parasitics, the top's sign-off timing missing, from
+# which the port budgets take their reference register, one tile's clock tree slowed on the late
 # side, which must break the skew limit and setup inside that tile, and an
 # empty list of sign-off's slacks.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
@@ -120,6 +121,12 @@ flat-selftest:
 	  TOP_SIGNOFF_OUT=$(FLAT_SELFTEST)/top_without_net FLAT_OUT=$(FLAT_SELFTEST)/unannotated
 	grep -q "^Error: 1 nets without parasitics" $(FLAT_SELFTEST)/unannotated/timing/func_SS/session.log
 	rm $(FLAT_SELFTEST)/top_without_net/parasitics/SS.spef
+	mkdir -p $(FLAT_SELFTEST)/top_without_timing
+	ln -s $(abspath $(TOP_SIGNOFF_OUT))/layout $(FLAT_SELFTEST)/top_without_timing/layout
+	ln -s $(abspath $(TOP_SIGNOFF_OUT))/parasitics $(FLAT_SELFTEST)/top_without_timing/parasitics
+	! $(MAKE) -f $(FLAT_MK) flat-timing FLAT_MODES=func FLAT_CORNERS=SS \
+	  TOP_SIGNOFF_OUT=$(FLAT_SELFTEST)/top_without_timing FLAT_OUT=$(FLAT_SELFTEST)/no_reference
+	grep -q "^Error: missing or empty input .*/timing/func/SS/sta.tsv" $(FLAT_SELFTEST)/no_reference/timing/func_SS/session.log
 	! $(MAKE) -f $(FLAT_MK) clock-insertion FLAT_CORNERS=SS FLAT_EXTRA_SDC=$(FLAT_SLOW_TILE) \
 	  FLAT_OUT=$(FLAT_SELFTEST)/slow_tile
 	grep -q "^skew over the tiles .* over" $(FLAT_SELFTEST)/slow_tile/clock/SS/summary.txt

@@ -122,18 +122,68 @@ if {[llength $unannotated] || $partial > 0} {
     stop "[llength $unannotated] nets without parasitics and $partial with only part of them: [lrange [concat $unannotated $partly] 0 4]"
 }
 
+# Reference registers of the port budgets
+# The top's budgets count from the mean clock arrival of its own registers
+# (plan, Port budgets). Flat, a mean over every register would take the
+# tiles' too and land some 7 to 15 ps later, so each clock's budgets count
+# from the register that sign-off chose for the top in this mode and corner.
+set effective $::env(FLAT_TOP_OUT)/timing/$mode/$corner/sta.tsv
+if {![file readable $effective] || [file size $effective] == 0} {
+    stop "missing or empty input $effective"
+}
+set chosen [dict create]
+set stream [open $effective]
+while {[gets $stream line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ni {set_input_delay set_output_delay}} {
+        continue
+    }
+    set at [lsearch -exact $fields -reference_pin]
+    if {$at < 0} {
+        continue
+    }
+    set clock [lindex $fields [expr {[lsearch -exact $fields -clock] + 1}]]
+    set pin [lindex $fields [expr {$at + 1}]]
+    if {![regexp {^clocks:(\S+)$} $clock -> clock] || ![regexp {^pins:(\S+)$} $pin -> pin]} {
+        stop "unparsed port delay in $effective: $line"
+    }
+    if {[dict exists $chosen $clock] && [dict get $chosen $clock] ne $pin} {
+        stop "$effective counts $clock from two registers"
+    }
+    dict set chosen $clock $pin
+}
+close $stream
+if {![dict size $chosen]} {
+    stop "no port delay of $effective names a reference register"
+}
+
 # Constraints
-# The SDC measures the mean clock arrival for its port budgets, which needs
-# the tree taken as built. Flat, the mean covers the tiles' registers too.
+# The SDC's own choice of reference register is replaced by sign-off's
+# once the kit's procedures are loaded.
+set sdc_text [read [set stream [open $::env(FLAT_SDC)]]]
+close $stream
+set loader "source /opt/signoff/sdc.tcl"
+if {[regexp -all -line "^[string map {. \\.} $loader]\$" $sdc_text] != 1} {
+    stop "$::env(FLAT_SDC) does not load the port budget procedures once"
+}
+set override "proc at_mean_arrival {clock} {\n"
+append override "    if {!\[dict exists \$::chosen \$clock\]} { error \"no reference register for \$clock\" }\n"
+append override "    list -clock \$clock -reference_pin \[get_pins \[dict get \$::chosen \$clock\]\]\n}"
+set flat_sdc $reports/flat.sdc
+set stream [open $flat_sdc w]
+puts $stream [regsub -line "^[string map {. \\.} $loader]\$" $sdc_text "$loader\n$override"]
+close $stream
+
+# The tree is taken as built.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 set references {}
-foreach clock [all_clocks] {
-    set reference [at_mean_arrival [get_name $clock]]
-    if {[lindex $reference end-1] eq "-reference_pin"} {
-        lappend references "[get_name $clock] [get_full_name [lindex $reference end]]"
+dict for {clock pin} $chosen {
+    if {![llength [get_pins -quiet $pin]]} {
+        stop "reference register $pin of $clock is not in the flat design"
     }
+    lappend references "$clock $pin"
 }
 if {$extra_sdc ne ""} {
     read_sdc $extra_sdc
