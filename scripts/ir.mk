@@ -9,6 +9,10 @@ IR_TILE_LEF ?= $(BUILD_DIR)/tile/views/carvel_tile.lef
 IR_MAPS ?= runs
 IR_REPORT ?= $(BUILD_DIR)/ir_report
 
+# Picture names of a speed grade other than the released one, such as
+# IR_SUFFIX=_1125 for runs/tile_1125_ir_vdd.png
+IR_SUFFIX ?=
+
 # Run names for the titles, such as IR_TILE_RUN=T7 IR_TOP_RUN=P9; without
 # them the pictures name the run folders.
 IR_TILE_RUN ?=
@@ -22,9 +26,9 @@ ir-maps:
 	  for rail in VDD VSS; do \
 	    low=$$(tr A-Z a-z <<< $$rail); \
 	    python3 scripts/ir_map.py draw tile $$rail $(IR_TILE) --run "$(IR_TILE_RUN)" \
-	      --out $(IR_MAPS)/tile_ir_$$low.png --record $(IR_REPORT)/tile_$$low.csv || exit 1; \
+	      --out $(IR_MAPS)/tile$(IR_SUFFIX)_ir_$$low.png --record $(IR_REPORT)/tile_$$low.csv || exit 1; \
 	    python3 scripts/ir_map.py draw top $$rail $(IR_TOP) --lef $(IR_TILE_LEF) --run "$(IR_TOP_RUN)" \
-	      --out $(IR_MAPS)/top_ir_$$low.png --record $(IR_REPORT)/top_$$low.csv || exit 1; \
+	      --out $(IR_MAPS)/top$(IR_SUFFIX)_ir_$$low.png --record $(IR_REPORT)/top_$$low.csv || exit 1; \
 	  done; \
 	  python3 scripts/ir_map.py combine $(IR_REPORT)/{tile,top}_{vdd,vss}.csv --rst $(IR_REPORT)/ir_combined.rst; \
 	} | tee $(IR_REPORT)/ir_maps.log

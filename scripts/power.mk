@@ -11,6 +11,10 @@ POWER_SPEF ?= $(POWER_RESULTS)/6_final.spef
 POWER_SDC ?= constraints/carvel_tile/func.sdc
 POWER_JOBS ?= 4
 
+# Bench runs, one plusargs entry a line. Left empty, each script takes the
+# released list of its design.
+POWER_RUNS ?=
+
 # Simulation uses Verilator, as the sign-off bench check does.
 POWER_ENV = FLOW_HOME=$(FLOW_HOME) POWER_JOBS=$(POWER_JOBS) POWER_LIBS="$(strip $(KIT_TYPICAL_LIBS))"
 
@@ -20,7 +24,7 @@ POWER_ENV = FLOW_HOME=$(FLOW_HOME) POWER_JOBS=$(POWER_JOBS) POWER_LIBS="$(strip 
 power-compare:
 	mkdir -p $(POWER)
 	set -o pipefail; $(POWER_ENV) scripts/power_compare.sh $(POWER)/work \
-	  $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) | tee $(POWER)/compare.log
+	  $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) $(POWER_RUNS) | tee $(POWER)/compare.log
 
 # Needs the activity files of power-compare
 power-compare-selftest:
@@ -43,7 +47,7 @@ POWER_TOP_ENV = FLOW_HOME=$(FLOW_HOME) POWER_JOBS=$(POWER_JOBS) \
 power-compare-top:
 	mkdir -p $(POWER_TOP)
 	set -o pipefail; $(POWER_TOP_ENV) scripts/power_compare.sh --level top $(POWER_TOP)/work \
-	  $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TOP_SDC) | tee $(POWER_TOP)/compare.log
+	  $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TOP_SDC) $(POWER_RUNS) | tee $(POWER_TOP)/compare.log
 
 # Needs the activity files of power-compare-top
 power-compare-top-selftest:
@@ -61,15 +65,16 @@ POWER_BLOCK_ENV = FLOW_HOME=$(FLOW_HOME) POWER_JOBS=$(POWER_JOBS) \
 power-compare-block:
 	mkdir -p $(POWER_BLOCK)
 	set -o pipefail; $(POWER_BLOCK_ENV) scripts/power_block.sh $(POWER_BLOCK)/work \
-	  $(POWER_BLOCK_INPUTS) | tee $(POWER_BLOCK)/compare.log
+	  $(POWER_BLOCK_INPUTS) $(POWER_RUNS) | tee $(POWER_BLOCK)/compare.log
 
 # Needs the results of power-compare-block
 power-compare-block-selftest:
 	$(POWER_BLOCK_ENV) scripts/power_block.sh --selftest $(POWER_BLOCK)/work $(POWER_BLOCK_INPUTS)
 
 # Activity of the virus run over its window on the routed block, for the
-# power grid analysis: one VCD for the top and one for each tile
+# power grid analysis: one VCD for the top and one for each tile. The virus
+# entry of POWER_RUNS sets the run, and its clock period with it.
 VIRUS := $(BUILD_DIR)/virus
 
 virus-activity: tile-views
-	$(POWER_BLOCK_ENV) scripts/power_block.sh --activity $(VIRUS) $(POWER_BLOCK)/work $(POWER_BLOCK_INPUTS)
+	$(POWER_BLOCK_ENV) scripts/power_block.sh --activity $(VIRUS) $(POWER_BLOCK)/work $(POWER_BLOCK_INPUTS) $(POWER_RUNS)

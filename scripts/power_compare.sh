@@ -426,8 +426,10 @@ if ! awk -v v="$virus_mw" -v h="$highest_other" 'BEGIN {exit !(v > h)}'; then
   echo "Error: the virus run ($virus_mw mW) is not the highest, $highest_name draws $highest_other mW"
   exit 1
 fi
-echo "The virus run draws the most: $virus_mw mW, against $highest_other mW for $highest_name"
-if [ -n "$highest_name" ]; then
-  awk -v v="$virus_mw" -v h="$highest_other" -v n="$highest_name" \
-    'BEGIN {printf "Virus margin over %s: %.3f mW", n, v - h; if (h > 0) printf ", %.1f%%", 100 * (v - h) / h; print ""}'
+if [ -z "$highest_name" ]; then
+  echo "The virus run draws the most: $virus_mw mW, the only run in the list"
+  exit 0
 fi
+echo "The virus run draws the most: $virus_mw mW, against $highest_other mW for $highest_name"
+awk -v v="$virus_mw" -v h="$highest_other" -v n="$highest_name" \
+  'BEGIN {printf "Virus margin over %s: %.3f mW", n, v - h; if (h > 0) printf ", %.1f%%", 100 * (v - h) / h; print ""}'

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Both levels from the checkout to GDS, the sign-off command on each, then
-# the project's own checks on the signed-off layouts. Each step's log goes to
-# build/signoff_steps/, and every step runs even when an earlier one fails.
+# Both levels from the checkout to GDS, the sign-off command on each at both
+# speed grades, then the project's own checks on the signed-off layouts. Each
+# step's log goes to build/signoff_steps/, and every step runs even when an
+# earlier one fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,36 +29,40 @@ step() {
 }
 
 # SIGNOFF OPEN passes a step, because its misses stand on the pending list.
-# The top's run needs the tile's.
 verdict() {
   grep -h "^SIGNOFF" "$logs/$1.log" | tail -1 | sed 's/^/      /'
 }
 
-# Tile
+# One layout for both grades: the tile, then the top with the eight tiles
 step tile-layout make tile-final tile-views
-step tile-signoff signoff run signoff/carvel_tile.toml --release -j 8
-verdict tile-signoff
-
-# Top with the eight tiles
 step top-layout make top-final
-step top-signoff signoff run signoff/carvel_top.toml --release -j 8
-verdict top-signoff
 
-# Targets that sign-off does not measure, on the layouts just signed off
+# Sign-off at each grade. A top's run needs the tile's run of its grade.
+for config in carvel_tile carvel_tile_1125 carvel_top carvel_top_1125; do
+  name=${config#carvel_}-signoff
+  step "$name" signoff run "signoff/$config.toml" --release -j 8
+  verdict "$name"
+done
+
+# Checks that do not depend on the clock period, once for both grades
 step checks make -k checks
-step flat-timing make flat-timing
-step flat-setup-flops make flat-setup-flops
-step clock-insertion make clock-insertion
 step shift-tile make shift-sim-tile
 step shift-top make shift-sim-top
-step power-compare make power-compare
-step power-compare-top make power-compare-top
-step power-compare-block make power-compare-block
 
-# Drop maps and grid currents of the sign-off runs, kept in the build folder
-step ir-maps make ir-maps grid-current IR_MAPS=build/ir_maps
+# Each grade's timing, bench power and virus activity from its own sign-off
+# runs, and its drop maps and grid currents, kept in the build folder
+for grade in 1060 1125; do
+  step "flat-timing-$grade" make "flat-timing-$grade"
+  step "flat-setup-flops-$grade" make "flat-setup-flops-$grade"
+  step "clock-insertion-$grade" make "clock-insertion-$grade"
+  step "power-compare-$grade" make "power-compare-$grade"
+  step "power-compare-top-$grade" make "power-compare-top-$grade"
+  step "power-compare-block-$grade" make "power-compare-block-$grade"
+  step "virus-activity-$grade" make "virus-activity-$grade"
+  step "ir-maps-$grade" make "ir-maps-$grade" "grid-current-$grade" IR_MAPS=build/ir_maps
+done
 
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $failed failed in $((SECONDS / 60)) min $((SECONDS % 60)) s"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
   exit 1
