@@ -521,11 +521,11 @@ registers and the tile have a whole ``clk_core`` period, because every
        the strip wire and the top's hold buffers in front of some bits
        (at most 136.5 ps at SS in run P20, 85.0 ps on average)
    * - ``in_valid``
-     - 545 in
-     - 425 at the die pin, plus the 104 ps that the top spends on this
-       pin's path at SS, which has no hold delay cell, and 16 of margin.
-       Flat timing read the tiles' ``in_valid`` paths 66 ps better than the
-       tile alone at the 595 of the other inputs, in runs P31 and P34 alike
+     - 565 in
+     - 425 at the die pin, plus 140 for the top's share of this pin's path
+       at SS, which has no hold delay cell: flat timing, counted from the
+       strip's register, read that share as 132 ps in run P35 and 145 ps
+       in the trial P34
    * - ``out_*``
      - 630 out
      - 470 at the die pin, plus 160 for the wire, the top's port buffer on

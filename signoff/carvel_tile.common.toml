@@ -18,7 +18,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = ["in_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.545]
+input_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

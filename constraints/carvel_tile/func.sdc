@@ -38,10 +38,11 @@ set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 595 [get_ports {in_data* in_sof* in_eof*}]
 set_input_delay {*}$outside -min 0 [get_ports {in_*}]
 
-# in_valid passes no hold delay cell, and the top's share of its path was
-# 104 ps at SS in both routed tops, so its budget is 425 plus that share and
-# 16 ps of margin (plan, Port budgets).
-set_input_delay {*}$outside -max 545 [get_ports in_valid]
+# in_valid passes no hold delay cell. Flat, counted from the strip's
+# register as the top's budgets are, the top spends 132 ps of its path at SS
+# in run P35 and 145 ps in the trial P34, so its budget is 425 plus 140
+# (plan, Port budgets).
+set_input_delay {*}$outside -max 565 [get_ports in_valid]
 
 # Stream output
 # The top's budget of 470 at its die pins, plus 160 that the top spends from
