@@ -38,20 +38,16 @@ step tile-layout make tile-final tile-views
 step top-layout make top-final
 
 # Sign-off at each grade. A top's run needs the tile's run of its grade.
-for config in carvel_tile carvel_tile_1125 carvel_top carvel_top_1125; do
+for config in carvel_tile carvel_tile_1125 carvel_top; do
   name=${config#carvel_}-signoff
   step "$name" signoff run "signoff/$config.toml" --release -j 8
   verdict "$name"
 done
 
-# Checks that do not depend on the clock period, once for both grades
-step checks make -k checks
-step shift-tile make shift-sim-tile
-step shift-top make shift-sim-top
-
 # Each grade's timing, bench power and virus activity from its own sign-off
 # runs, and its drop maps and grid currents, kept in the build folder
-for grade in 1060 1125; do
+grade_checks() {
+  local grade=$1
   step "flat-timing-$grade" make "flat-timing-$grade"
   step "flat-setup-flops-$grade" make "flat-setup-flops-$grade"
   step "clock-insertion-$grade" make "clock-insertion-$grade"
@@ -60,7 +56,38 @@ for grade in 1060 1125; do
   step "power-compare-block-$grade" make "power-compare-block-$grade"
   step "virus-activity-$grade" make "virus-activity-$grade"
   step "ir-maps-$grade" make "ir-maps-$grade" "grid-current-$grade" IR_MAPS=build/ir_maps
-done
+}
+
+# The checks that do not depend on the clock period, once for both grades,
+# and the 1.06 GHz grade's checks run beside the last sign-off run; their
+# lines and counts are printed when both are done
+(
+  passed=0
+  failed=0
+  failures=()
+  step checks make -k checks
+  step shift-tile make shift-sim-tile
+  step shift-top make shift-sim-top
+  grade_checks 1060
+  echo "$passed $failed ${failures[*]}" > "$logs/first.count"
+) > "$logs/first.lines" 2>&1 &
+first=$!
+
+step top_1125-signoff signoff run signoff/carvel_top_1125.toml --release -j 8
+verdict top_1125-signoff
+grade_checks 1125
+
+wait "$first"
+cat "$logs/first.lines"
+if [ -s "$logs/first.count" ]; then
+  read -r first_passed first_failed first_failures < "$logs/first.count"
+  passed=$((passed + first_passed))
+  failed=$((failed + first_failed))
+  failures+=($first_failures)
+else
+  failed=$((failed + 1))
+  failures+=("checks-1060 (no count)")
+fi
 
 echo "signoff: $passed passed, $failed failed in $((SECONDS / 60)) min $((SECONDS % 60)) s"
 if [ "$failed" -ne 0 ]; then
