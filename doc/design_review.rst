@@ -371,8 +371,8 @@ The plan's section on the 1.125 GHz grade was read against the released
 runs (T17, P31), the bench and the queue derivation before the grade's first
 work began, looking for faults of budget and arithmetic. Timing budgets,
 insertion, skew, IR drop, the queue depth and the latency were worked again
-at 888 ps and held. G1 to G3 are open for the grade until its own sign-off
-and hand-off, and the column below names what covers each so far.
+at 888 ps and held. The column below names what covers each finding in the
+grade's own sign-off and hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,8 @@ and hand-off, and the column below names what covers each so far.
        a period and keeps the 65 to 70 byte exception below 1.1236 GHz.
      - bench run ``+test=speed_grade +period_ns=0.888`` (every paced port
        0 frames lost, ports 4 and 5 160 and 137, every overflow counter
-       past 255); queue derivation at 888 ps; release run R6
+       past 255) in the grade's sign-off of T20 and P36; queue derivation
+       at 888 ps
    * - G2
      - The queue run's bursts of 71 to 73 byte frames fill the third queue
        entry at 943 ps (229.45 bytes allowed against 222 to 228) but not at
@@ -411,8 +412,8 @@ and hand-off, and the column below names what covers each so far.
        runs. The bench's bucket follows the specification's rule at each
        period (133 bytes at 888 ps).
      - faults ``queue_no_write_through`` and ``queue_full_early`` caught by
-       ``+test=queue`` at 943 ps (tile release sign-off with the new bench,
-       R6); open for the grade's own sign-off
+       ``+test=queue +period_ns=0.943`` in the grade's own tile sign-off
+       (``carvel_tile_1125`` on T20), whose bench runs at both periods
    * - G3
      - The plan promised no change of views, but the handed-off SDC
        hard-codes 943 ps (the clock and the reset bound ``set_max_delay
@@ -424,7 +425,52 @@ and hand-off, and the column below names what covers each so far.
        follows the period comes from one setting (``core_period``), and make
        writes a grade's constraints as that setting ahead of the released
        files.
-     - constraints rebuilt T17 and P31 line for line; trial runs T18 and
-       P34 read at 888 ps from those constraints, with the drop estimated
-       at 888 ps (top 0.964%); open until the grade's hand-off writes its
-       own SDC, virus activity and IR maps
+     - the grade's sign-off of T20 and P36 with its own constraints and
+       the virus at 888 ps; ``make handoff`` writes each grade's SDC,
+       virus activity and IR maps, and the manifest names the grade of
+       each file
+
+Review of the grade's closure plan
+----------------------------------
+
+The closure plan and the grade's limits were read against the requirements
+and the sign-off command's documentation before the closure began. The four
+limits files were consistent with the requirements at 888 ps. Two faults
+were found in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The released top's tile entry names no run, so sign-off takes the
+       newest tile run with the same GDS. With both grades signed off from
+       one GDS, the 943 ps top would count each tile at 27.1 mW, its power
+       at 888 ps, instead of 25.6 mW, 5.6% over the block's record, and
+       draw its drop and maps from the wrong grade.
+     - high
+     - Each top configuration names its own grade's tile run
+       (``macro.report``).
+     - the four sign-off runs of T20 and P36: the 943 ps top counts each
+       tile at 25.71 mW and the 888 ps top at 27.30 mW
+   * - H2
+     - The trial's fix for ``in_valid``, SLVT input clock gates swapped
+       after the tree, clocks the input stage 20 to 30 ps earlier, while the
+       clock check's band for a port register is 44.4 ps at 888 ps and the
+       trial tile's earliest port register already stood 40.2 ps out. The
+       band, the skew over the tiles and the hold between the first two
+       stages were never read on the trial.
+     - high
+     - The whole sign-off was read on the trial layouts first. No clock
+       gate was changed: ``in_valid`` got a budget of its own from the
+       top's measured share, and the first stages' clock gates that the
+       tree left furthest ahead take one buffer each, which brings the
+       early registers back toward their group's mean.
+     - whole reading of T18 and P34 at 888 ps; the clock check, skew and
+       hold of T20 and P36 at both periods (``grade_1125_closure.rst``)
+

@@ -200,26 +200,32 @@ abstract and timing models are also committed under ``views/carvel_tile``.
        extraction
    * - ``carvel_top_func.sdc``, ``carvel_top_shift.sdc``
      - constraints of the functional and the scan shift mode at 1.06 GHz
-   * - ``carvel_tile.*``
+   * - ``carvel_top_1125_func.sdc``, ``carvel_top_1125_shift.sdc``
+     - the same at 1.125 GHz: the released files with ``set core_period
+       888`` ahead of them
+   * - ``carvel_tile.*``, ``carvel_tile_1125_*.sdc``
      - the same views of the tile, for flat timing of the whole block
    * - ``carvel_top_bumps.csv``
      - bump map
-   * - ``*_ir_*.png``
-     - virus IR maps of both levels and rails
-   * - ``virus/``
-     - the virus run's activity on the routed netlists, with its window
+   * - ``*_ir_*.png``, ``*_1125_ir_*.png``
+     - virus IR maps of both levels and rails, at 1.06 and at 1.125 GHz
+   * - ``virus/``, ``virus_1125/``
+     - the virus run's activity on the routed netlists at each grade's
+       clock, with its window and the bench run that made it
+
+One layout serves both grades. The GDS, LEF, Liberty models, netlists and
+parasitics are shared, and ``MANIFEST.csv`` names the grade of every file
+in its ``grades`` column. What follows the clock is handed off for each
+grade: the SDC, the virus activity and the IR maps, since the virus draws
+about 6% more power at 888 ps (plan, The 1.125 GHz grade). The Liberty
+models hold no clock period, so the same files serve either SDC.
 
 For timing, use the top's models at SS with maximum RC for setup and at FF
 with minimum RC for hold, in the functional mode, and the shift mode at
-100 MHz. Sign-off timed the top with the tiles as their models, and the
-project's flat script timed the whole layout (``make flat-timing``).
-
-These views are those of the 1.06 GHz grade. The 1.125 GHz grade (plan,
-The 1.125 GHz grade) will share the GDS, LEF, Liberty and netlist of one
-layout and have its own SDC, virus activity and IR maps. Its constraints are
-the released ones with ``core_period`` set to 888 ahead of them, which make
-writes with ``CORE_PERIOD=888``. Its sign-off and hand-off have not been
-made yet; a trial of it is recorded in the runs (runs T18 and P34).
+100 MHz, with the SDC of the grade that the chip runs. Sign-off timed the
+top with the tiles as their models at both grades, and the project's flat
+script timed the whole layout at both (``make grade-checks-1060`` and
+``grade-checks-1125``).
 
 Power virus
 -----------

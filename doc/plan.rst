@@ -897,18 +897,34 @@ uncertainty and the port delays stay as they are. Paths timed over a
 
 A placed and routed trial of the released RTL at 888 ps, with the released
 flow and only the period changed (runs T18 and P34, record Trial layouts of
-the 1.125 GHz grade), closes every group of paths but one. Sign-off reads
-the trial top at 888 ps with setup met and hold at +2.7 ps, and the trial
-tile with one miss: ``in_valid`` into the input group's clock gates at
--11.2 ps, because that group is clocked about 130 ps before the register that
-the port budget counts from and its RVT clock gates need 72 ps of setup at
-SS. With those ten gates in SLVT the same layout reads +9.0 ps. Flat, the
-top's ``scan_in`` pins into tile 0 miss hold at FF by up to 3.5 ps, which
-a hold delay at the top mends. No path inside a tile is long: every
-register-to-register group has more than +30 ps, the assembler's loop
-+72.0 ps. A path that physical means cannot close is fixed in the RTL. That RTL is then the RTL of
-both grades, keeps every behaviour that the interface specification gives
-at the ports, and is reviewed as an architecture change.
+the 1.125 GHz grade), found no long path: every register-to-register group
+inside the tile kept more than +30 ps. Its three thin spots were physical,
+and the released layouts (runs T20 and P36, record Closure of the 1.125 GHz
+grade) close them at their causes:
+
+- ``in_valid`` into the input group's clock gates missed by 11.2 ps in the
+  tile alone, because it had the 595 ps budget of the other stream inputs,
+  whose top share includes hold delay that ``in_valid`` does not have. It
+  now has its own budget from the top's measured share (Port budgets), and
+  no clock moved. SLVT input gates, the trial's first idea, would have
+  clocked the input stage earlier, while the clock check's band for a port
+  register is 44.4 ps at 888 ps and the trial's earliest port register
+  stood 40.2 ps out.
+- Flat hold at the top's ``scan_in`` pins read 4 to 6 ps worse than the
+  tile's model because the flat script counted the top's budgets from a
+  mean over every register, the tiles' included, and not from the strip's.
+  Counted as the plan and sign-off count, those pins keep +11.8 ps at FF in
+  the trial.
+- The tile's clock spread (80 ps in T18 against 70 ps in T17) came from the
+  tree builder, which reached a few small clock gates of the first stages
+  through short branches. Those gates now take one buffer each
+  (``flow/tile/clock_groups.tcl``), and the spread is 71.5 ps in T20, within
+  3 ps over builds one padding step either side.
+
+A path that physical means cannot close is fixed in the RTL. That RTL is
+then the RTL of both grades, keeps every behaviour that the interface
+specification gives at the ports, and is reviewed as an architecture
+change. None was needed.
 
 Verification
 ------------

@@ -65,33 +65,36 @@ sign-off reads a virus power of 25.6 mW a tile and 217.6 mW for the block.
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off
 command on the sources, the bench, coverage and the mutants at both levels,
+and on the sources and bench of the 1.125 GHz grade's configurations. It
 takes the tile and the top through global placement with their equivalence
-and floorplan checks, runs the early sign-off on both levels, and checks that
-the queue derivation in the plan is the one its script gives at
-both clock periods.
+and floorplan checks, runs the early sign-off on both levels at both grades,
+and checks that the queue derivation in the plan is the one its script gives
+at both clock periods.
+
+One layout serves both speed grades. It is built at 888 ps, and each grade
+has its own sign-off configurations: `signoff/carvel_tile.toml` and
+`signoff/carvel_top.toml` at 1.06 GHz (943 ps), and
+`signoff/carvel_tile_1125.toml` and `signoff/carvel_top_1125.toml` at
+1.125 GHz (888 ps), which read the released constraints with `core_period`
+set to 888. `make grade-constraints` writes the grade's SDC files into
+`build/constraints/888`.
 
 `make signoff` builds both levels from the checkout to GDS, runs the sign-off
 command with the release bars (`--release`) on the tile and then on the
-top, and runs the project's own checks on
-the signed-off layouts: `make checks` (SLVT share, instance counts against
-the corrected plan, tile utilization, channel widths, a four-state reset
-run), `make flat-timing`, `make flat-setup-flops`, `make clock-insertion`,
-`make shift-sim-tile`, `make shift-sim-top`, `make power-compare`,
-`make power-compare-top` and `make power-compare-block`. Each check has a
-self-test that shows it failing on a bad input (`make checks-selftest`,
-`flat-selftest`, `shift-selftest`, `power-compare-selftest`,
-`power-compare-top-selftest`, `power-compare-block-selftest`). `make ir-maps`
-and `make grid-current` draw the static drop maps and list the grid currents
-from the sign-off runs' results. `make handoff` collects the views for chip
-integration with a manifest (see `doc/integration.rst`). Build results go to
-`build/`.
-
-`make grade-1125-layout` builds the trial layouts of the 1.125 GHz grade in
-`build/grade_1125`, with the released flow and the grade's constraints
-(`clk_core` at 888 ps). `make grade-1125-reading` has sign-off read them at
-888 ps, and `make grade-1125-timing`, `grade-1125-power` and
-`grade-1125-input-gates` give the flat timing, the virus power and the
-reading with SLVT input clock gates (`runs/grade_1125_trial.rst`).
+top at each grade, and runs the project's own checks on the signed-off
+layouts. `make checks` (SLVT share, instance counts against the corrected
+plan, tile utilization, channel widths, a four-state reset run) and the scan
+shift simulations (`make shift-sim-tile`, `make shift-sim-top`) do not
+depend on the clock and run once. `make grade-checks-1060` and
+`grade-checks-1125` run, from each grade's sign-off runs and constraints, the
+flat timing, the setup at flip-flops, the clock insertion, the bench power
+of every run at that grade's clock on the tile, the top's own cells and the
+whole block, the virus activity, the IR maps and the grid currents. Each
+check has a self-test that shows it failing on a bad input (`make
+checks-selftest`, `flat-selftest`, `shift-selftest`, `power-compare-selftest`,
+`power-compare-top-selftest`, `power-compare-block-selftest`). `make handoff`
+collects the views for chip integration with a manifest (see
+`doc/integration.rst`). Build results go to `build/`.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off, 1.6d), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
