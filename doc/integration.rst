@@ -5,13 +5,14 @@ These notes are for the chip team that places Carvel-SRE beside the MAC and
 decrypt cluster and the packet-buffer writers. The ports and registers are
 specified in the interface document (Carvel-SRE interface), and the floorplan
 and budgets in the plan (Carvel-SRE plan). Figures come from the signed-off
-layouts of runs T17 (tile) and P31 (top) unless a row names another run.
+layouts of runs T20 (tile) and P36 (top), which serve both speed grades,
+unless a row names another run.
 
 Placement and pins
 ------------------
 
-The block is one row of eight tiles over a strip of top logic, 624.24 by
-164.16 um, in R0. Signals use M1 to M7. M8 and M9 carry only power, and M7
+The block is one row of eight tiles over a strip of top logic, 623.088 by
+163.62 um, in R0. Signals use M1 to M7. M8 and M9 carry only power, and M7
 over the tiles carries only power straps.
 
 .. list-table:: Pins
@@ -68,7 +69,7 @@ the ``clk_core`` pin matches that mean at each corner, within the skew that
 the block keeps among its port registers. The budgets are then 425 ps for
 inputs and 470 ps for outputs, each with a minimum of 0.
 
-.. list-table:: Clock latency from the ``clk_core`` pin (flat, run P31)
+.. list-table:: Clock latency from the ``clk_core`` pin (flat, run P36, either grade)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -77,30 +78,30 @@ inputs and 470 ps for outputs, each with a minimum of 0.
      - TT
      - FF
    * - register that the port budgets count from, early to late arrival
-     - 490 to 564 ps
-     - 383 to 439 ps
-     - 326 to 373 ps
+     - 479 to 552 ps
+     - 372 to 428 ps
+     - 317 to 362 ps
    * - each tile's registers, latest arrival
-     - 567 to 578 ps
-     -
-     -
+     - 572 to 582 ps
+     - 451 to 460 ps
+     - 386 to 395 ps
    * - latest register, ``clk_core`` (limit 595 ps at SS)
-     - 579.4 ps
-     - 454.7 ps
-     - 388.9 ps
+     - 582.6 ps
+     - 460.0 ps
+     - 395.4 ps
    * - latest register, ``clk_cfg`` (limit 714 ps at SS)
-     - 576.2 ps
-     - 445.6 ps
-     - 377.8 ps
+     - 580.2 ps
+     - 448.5 ps
+     - 378.6 ps
    * - skew over all tiles' registers (limit 100 ps)
-     - 80.5 ps
-     - 63.3 ps
-     - 53.7 ps
+     - 85.8 ps
+     - 66.9 ps
+     - 57.7 ps
 
 Sign-off's ``at_mean_arrival`` procedure takes one of the strip's counter
-registers as the reference at each corner (``u_port_2.u_runt.high[36]`` at
-SS, ``u_port_3.u_protocol.high[27]`` at TT, ``u_port_3.u_passed.high[9]`` at
-FF). The MAC cluster and the writers should match its arrival. Inside each
+registers as the reference at each corner (``u_port_5.u_bytes.low[11]`` at
+SS, ``u_port_6.u_received.high[9]`` at TT, ``u_port_4.u_stripped.low[1]`` at
+FF in P36). The MAC cluster and the writers should match its arrival. Inside each
 tile the input stage is clocked 13 to 21 ps before that mean at FF and the
 output register 1 to 9 ps after it (plan, Clock), so a cluster clock within
 a few picoseconds of the reference leaves the stream's hold to the block.

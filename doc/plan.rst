@@ -477,6 +477,16 @@ bit had a plain buffer in the top and one in the tile, and the top added
 hold buffers behind its own, 308,130 instances in all (runs T7 and P9,
 ``runs/top_stream_buffers.rst``).
 
+The layouts built at 888 ps for both grades (runs T20 and P36) have 32,803
+a tile, within 2%, and 28,621 at the top, 4.0% over, 291,045 in all. The
+top has 691 more hold buffers, 184 more cells from synthesis and 239 more
+from the repair. The hold buffers follow the strip's own clock trees, which
+came out about 9 ps shallower in P36, so that the stream's inputs and the
+counters' read registers have less hold in hand (see Clock). Three trial
+builds cut the count to 28,152 at best, each at the cost of another limit,
+and the top's count is open against this plan (record Closure of the
+1.125 GHz grade).
+
 Port budgets
 ------------
 
@@ -487,10 +497,10 @@ the stream are the tiles' input and output registers, which are clocked on
 purpose ahead of and behind that mean (see Clock). The MAC cluster and the
 writers must therefore see a clock whose latency matches the strip's mean,
 the register that sign-off counts from, and not the tiles' port registers.
-The stream's hold at sign-off bounds how far they may stray: in run P31 the
-inputs keep +17.2 ps at FF, so the cluster's clock may come at most that much
-early, and the outputs +58.6 ps, so the writers' may come at most that much
-late. The integration notes give the figures.
+The stream's hold at sign-off bounds how far they may stray: in run P36 the
+inputs keep +18.6 ps at FF at the tiles' pins, so the cluster's clock may
+come at most that much early, and the outputs +68.6 ps, so the writers' may
+come at most that much late. The integration notes give the figures.
 
 The tile's budgets are the top's plus what the top spends between its pins
 and the tile's, measured on the routed top at SS over every stream bit. Each
@@ -596,7 +606,7 @@ tile's configuration input, which the layout read 6.2 ps better than
 sign-off did, with 19.4 ps to spare at sign-off; at the stream inputs the
 layout read hold 0.7 to 6.4 ps worse than sign-off (run P9). Since the
 repair no longer pads, an end at the margin keeps what the margin gives,
-and sign-off's least hold at the top is +4.9 ps (run P31).
+and sign-off's least hold at the top is +7.2 ps (run P36).
 
 Sign-off times the top with the tiles as their Liberty models. ``make
 flat-timing`` times the flat layout in both modes at every corner and splits
@@ -678,11 +688,26 @@ eight tile pins within 8.4 ps at FF. Trimming that spread would need a delay bel
 tile's input stage already spreads over 8 ps inside, so the trunk was left
 as built.
 
+The layouts built at 888 ps (runs T20 and P36) keep the same taps, but the
+strip's own trees came out about 9 ps shallower: the strip's mean is
+342.0 ps at FF against 350.8 ps in P31. At FF the input stage's latest
+registers now come 4.5 to 13.1 ps before it (``make clock-groups``), tiles
+2 and 3, which take the trunk's clock latest, the nearest, and the top puts
+451 hold buffers at the tiles' ``in_data`` pins, 405 of them in those two
+tiles. The trunk reaches the tile pins within 9.0 ps at FF and 10.5 ps at
+SS. A strip tap one buffer longer takes those buffers away but puts the
+strip's latest register about 19 ps later, past the insertion limit from
+582.6 ps, and unpadded input gates take them away but give back the
+port-register band at 888 ps (record Closure of the 1.125 GHz grade).
+
 The offsets are made for the pin timing of the stream, but sign-off's clock
 check, which bounds the port registers at 5% of the period around each
 level's mean arrival, asks for no register to be listed apart: in T17 the
-tile's port registers lie within 35.1 ps of the tile's mean at SS, against
-its bound of 47.2 ps, the input stage being the earliest.
+tile's port registers lay within 35.1 ps of the tile's mean at SS, against
+its bound of 47.2 ps, the input stage being the earliest. In T20, built at
+888 ps with the first stages' smallest gates padded (see The 1.125 GHz
+grade), they lie within 38.7 ps, the output register being the furthest,
+against 47.15 ps at 943 ps and 44.4 ps at 888 ps.
 
 ``clk_cfg`` and the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -705,7 +730,12 @@ in the ``clk_cfg`` taps, ``clk_cfg`` came 13 ps before ``clk_core`` at FF and
 18 ps at SS (P30), and with six 10 and 14 ps (P31), so the shift mode's mean
 lies 2.0 ps before the functional one at FF and 2.7 ps at SS, against 3.5
 and 0.7 ps in P22. Every stream bit keeps its hold above the margin in both
-modes, so this costs no hold buffers.
+modes, so this costs no hold buffers. In P36, with the strip's trees
+shallower, ``clk_cfg`` comes 2.6 ps before ``clk_core`` at FF and 6.2 ps at
+SS, and the shift mode's reference 0.5 ps before the functional one at FF
+and 1.2 ps at SS; the paths from the counters into the ``clk_cfg`` read
+registers then take hold buffers, 489 at the strip's registers against 98
+in P31.
 
 Hold in the scan capture cycle (``scan_mode`` on, ``scan_en`` off) is timed
 by the functional mode. The same trees clock every register in both, and the
@@ -725,7 +755,7 @@ parasitics, one corner a session. Times are late arrivals from the corner pin
 with the SDC's 5% late derate. ``make clock-groups`` gives each tile
 register group's mean and latest arrival against the strip's mean.
 
-.. list-table:: Clock insertion and skew on the flat layout (run P31)
+.. list-table:: Clock insertion and skew on the flat layout (run P36, either grade)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -735,20 +765,23 @@ register group's mean and latest arrival against the strip's mean.
      - skew over all tiles (100)
      - spread at tile pins
    * - SS
-     - 579.4 ps
-     - 576.2 ps
-     - 80.5 ps
-     - 9.8 ps
+     - 582.6 ps
+     - 580.2 ps
+     - 85.8 ps
+     - 10.5 ps
    * - TT
-     - 454.7 ps
-     - 445.6 ps
-     - 63.3 ps
-     - 8.8 ps
+     - 460.0 ps
+     - 448.5 ps
+     - 66.9 ps
+     - 9.4 ps
    * - FF
-     - 388.9 ps
-     - 377.8 ps
-     - 53.7 ps
-     - 8.4 ps
+     - 395.4 ps
+     - 378.6 ps
+     - 57.7 ps
+     - 9.0 ps
+
+In P31, the layout of release 1.3, these were 579.4, 576.2, 80.5 and 9.8 ps
+at SS.
 
 Power grid and IR drop
 ----------------------
