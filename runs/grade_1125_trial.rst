@@ -1,8 +1,8 @@
 Trial layouts of the 1.125 GHz grade (T18, P34)
 ===============================================
 
-The 1.125 GHz grade times ``clk_core`` at 888 ps. To find its long paths we
-built both levels once with the released flow and RTL, and with only the
+The 1.125 GHz grade times ``clk_core`` at 888 ps. To find its long paths,
+both levels were built once with the released flow and RTL, and with only the
 period changed: ``make grade-1125-layout`` writes the grade's constraints as
 ``set core_period 888`` ahead of the released files and builds the tile (T18)
 and the top with eight copies of it (P34) in ``build/grade_1125``. The
@@ -17,7 +17,10 @@ endpoints come from the project's scripts on sign-off's parasitics
 (``make grade-1125-timing``). Every reading is in functional mode with the
 scan flops, clock gates, 5% derates and 28 ps of setup uncertainty in. For
 comparison, the released layouts of run R5 were read with the same scripts
-at 943 ps and again at 888 ps.
+at 943 ps and again at 888 ps. The ``grade-1125-*`` targets named here were
+removed when release 2.0 moved the released layouts themselves to 888 ps
+(record Closure of the 1.125 GHz grade); the record keeps the commands as
+they were run.
 
 Results
 -------

@@ -1,5 +1,5 @@
-Static IR maps and grid current (T12, P20, P22, T17, P31)
-=========================================================
+Static IR maps and grid current (T12, P20, P22, T17, P31, T20, P36)
+===================================================================
 
 The sign-off command leaves the node voltages and resistor currents of its
 static IR run in the ``ir`` folder of each level's run. The figures below
@@ -20,6 +20,14 @@ with 0.889% (6.22 mV) on VDD and 0.854% (5.98 mV) on VSS, and its peak
 currents differ from P20's tables by 0.001 mA/um at most (M1, M2 and M5 on
 VDD) at the tables' precision. The tile's maps came out the same, byte for
 byte.
+
+Since release 2.0 the four maps in ``runs/`` are those of T20 and P36 at
+1.06 GHz, drawn from R7's sign-off runs by ``make ir-maps-1060
+IR_MAPS=runs IR_TILE_RUN=T20 IR_TOP_RUN=P36``, and the maps of the
+1.125 GHz grade, at its virus power at 888 ps, are
+``runs/tile_1125_ir_vdd.png`` and the like, drawn by ``make ir-maps-1125``
+with the same settings. Their worst nodes are in ``grade_1125_closure.rst``;
+the tables below stay those of T12 and P20.
 
 How the figures are made
 ------------------------

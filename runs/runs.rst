@@ -550,6 +550,86 @@ Commits name the RTL and scripts that the run used.
      -
      - 0
      - 288,830 instances; every project check passes
+   * - T19, P35
+     - both
+     - da1dcea
+     - routed at 888 ps with ``in_valid``'s first budget of 545 ps and the clock-group padding; read by sign-off and flat timing, then replaced
+     - tile +26.5 at 888 ps; top met
+     - 0
+     - flat +0.3 (FF)
+     - none
+     - 0
+     - tile spread 69.7 at SS; ``clk_core`` insertion 589.6, skew over the tiles 88.0
+   * - T20
+     - tile
+     - 3316879
+     - routed at 888 ps, ``in_valid`` budget 565 ps, clock-group padding of 6 ps; the released tile of both grades (see ``grade_1125_closure.rst``)
+     - +29.3 at 888 ps, +84.3 at 943 ps
+     - 0
+     - +6.9 (FF)
+     - none
+     - 0
+     - 32,803 instances, 51.6% utilization
+   * - P36
+     - top
+     - 3316879
+     - routed at 888 ps on T20's views; the released top of both grades
+     - met (0 at a lockup latch); flat at flip-flops and clock gates +59.6 at 943 ps
+     - 0
+     - +7.2 (FF); flat +4.6
+     - none
+     - 0
+     - 28,621 instances, 1,296 hold buffers; block 291,045
+   * - T21, P37
+     - both
+     - 3316879 + changes
+     - trial: the input register's clock gates left out of the padding; not kept
+     - tile +16.3 at 888 ps
+     -
+     - tile +7.1 (FF)
+     -
+     -
+     - top 28,578 instances, 950 hold buffers; tile port registers 43.9 of 44.4 ps from the mean
+   * - P38
+     - top
+     - 3316879 + changes
+     - trial: T21 with the ``clk_cfg`` taps two buffers shorter than the strip's; not kept
+     -
+     -
+     -
+     -
+     -
+     - 28,308 instances, 656 hold buffers
+   * - P39
+     - top
+     - 3316879 + changes
+     - trial: T20 with strip taps of eight buffers; the layout's own report puts the strip's latest register 19.3 ps later; not kept
+     -
+     -
+     -
+     -
+     -
+     - 28,152 instances, 834 hold buffers
+   * - R7
+     - both
+     - 80c8bde
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS under all four configurations; 23 of 25 steps, the top's instance count and the 1.06 GHz virus activity (a script fault, fixed in ad0a803 and passed when run again) failed (see ``release_2_0.rst``)
+     - tile +84.3 at 943 ps, +29.3 at 888 ps; top met
+     - 0
+     - tile +6.9, top +7.2 (FF)
+     -
+     - 0
+     - layouts equal to T20 and P36; 291,045 instances
+   * - R8
+     - both
+     - ad0a803
+     - ``make signoff`` from a clean checkout of release 2.0 (see ``release_2_0.rst``)
+     - 
+     - 
+     - 
+     -
+     -
+     - layouts byte for byte equal to R7's
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
@@ -559,4 +639,5 @@ Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of
 ``top_stream_buffers.rst`` (T8 to T12, P11 to P20), ``closing_signoff.rst`` (T12, P20, P22), ``block_power.rst`` (T12, P20, P22), ``release_1_0.rst`` (R2),
 ``chain_ends.rst`` (P21, P22), ``release_1_1.rst`` (R3), ``boundary_baseline.rst`` (B1),
 ``boundary_clock.rst`` (T13 to T17, P23 to P33), ``release_1_2.rst`` (R4, R5),
-``grade_1125_trial.rst`` (T18, P34), ``release_1_3.rst`` (R6).
+``grade_1125_trial.rst`` (T18, P34), ``release_1_3.rst`` (R6),
+``grade_1125_closure.rst`` (T19 to T21, P35 to P39), ``release_2_0.rst`` (R7).
