@@ -137,22 +137,29 @@ centre of each pad). The static IR drop limit of 3% of 0.7 V at 1.25 times
 the virus power is shared as 0.8% to each tile and 1.6% to the top at virus
 power.
 
-.. list-table:: Static drop at virus power (runs T17 and P31)
+.. list-table:: Static drop at virus power (runs T20 and P36)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 24 19 19 19 19
 
    * - rail
-     - tile (limit 0.8%)
-     - top (limit 1.6%)
+     - tile at 943 ps (limit 0.8%)
+     - top at 943 ps (limit 1.6%)
+     - tile at 888 ps
+     - top at 888 ps
    * - VDD
-     - 0.347% (2.43 mV)
-     - 0.910% (6.37 mV)
+     - 0.382% (2.67 mV)
+     - 0.970% (6.79 mV)
+     - 0.405% (2.84 mV)
+     - 1.030% (7.21 mV)
    * - VSS
-     - 0.359% (2.52 mV)
-     - 0.850% (5.95 mV)
+     - 0.366% (2.56 mV)
+     - 0.862% (6.03 mV)
+     - 0.389% (2.72 mV)
+     - 0.915% (6.40 mV)
 
 Added, and at 1.25 times the virus power, the two levels drop at most
-11.0 mV (1.57%) against 21 mV.
+11.83 mV (1.69%) at 1.06 GHz and 12.56 mV (1.79%) at 1.125 GHz, against 21 mV. The
+virus draws 218.7 mW for the block at 943 ps and 232.2 mW at 888 ps.
 
 The maps and the peak current of each strap and via layer are in
 ``runs/ir_maps.rst``. The kit's technology LEF gives no current-density

@@ -7,43 +7,48 @@ and the ICV from every MACsec frame. It then realigns each frame so that it
 starts in lane 0 of its own output word. The top (`carvel_top`) places the
 eight tiles in one row over a strip that holds the AXI4-Lite slave, the
 per-port configuration and the per-port counters. The target is ASAP7 at
-1.06 GHz (943 ps) at the slow corner, signed off for timing and for static IR
-drop under a power virus.
+1.06 GHz (943 ps) at the slow corner, with a 1.125 GHz (888 ps) grade on the
+same layout, signed off for timing and for static IR drop under a power
+virus.
 
-![The routed top: eight tiles over the strip](runs/top_routed.png)
+![The routed top of run P36: eight tiles over the strip](runs/top_routed.png)
 
-**Status: both levels give SIGNOFF PASS with the release bars, and the project's own checks pass on the same layouts.** The strip tile (run T17) and the top with its eight tiles (run P31) each passed a whole run of the sign-off command with `--release`, in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from a clean checkout (run R6, release 1.3). The bench now runs at 943 ps and, in one run, at 888 ps for the 1.125 GHz grade, which has a trial layout but is not signed off. The project's checks (instances, SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power, IR maps) pass on those layouts, and the pending list is empty. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
+**Status: one layout serves both speed grades, and all four sign-off configurations give SIGNOFF PASS with the release bars; one project check, the top's instance count, misses.** The strip tile (run T20) and the top with its eight tiles (run P36) are built at 888 ps. Each passed a whole run of the sign-off command with `--release` at 1.06 GHz (`carvel_tile`, `carvel_top`, 943 ps) and at 1.125 GHz (`carvel_tile_1125`, `carvel_top_1125`, 888 ps), in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from a clean checkout (run R7, release 2.0). The project's checks (SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power at three levels, virus activity, IR maps) pass at both grades, the 1.06 GHz virus activity with the fix of commit ad0a803, and the pending list is empty. The top's instance count, 28,621, is 4.0% over the corrected plan where the check allows 2%, because of hold buffers and the repair at 888 ps (`runs/grade_1125_closure.rst`); the block's, 291,045, is within it. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst` at the commits named there.
-Flat figures come from the project's scripts on the signed-off layouts.
+Flat figures come from the project's scripts on the signed-off layouts. The
+same layouts (T20, P36) serve both grades; R7 rebuilt them with every
+recorded figure, and R8 rebuilt R7's DEFs byte for byte.
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +48.9 ps; top met, 0 ps only where a lockup latch borrows; at flip-flops and clock gates of the top +12.5 ps (sign-off), +21.6 ps (flat) | T17, P31 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile +7.0 ps; top +4.9 ps; flat +2.2 ps; stream pins +17.2 ps in, +58.6 ps out | T17, P31 |
-| scan shift at 100 MHz | slack >= 0 | tile +4,304 ps setup; top +870.9 ps setup, +4.9 ps hold | T17, P31 |
-| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 595 ps and 630 ps, from the top's measured share) | T17, P31 |
-| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | P31 |
-| `clk_core` insertion from the corner pin | <= 595 ps | 579.4 ps at SS, flat | P31 |
-| `clk_cfg` insertion from the corner pin | <= 714 ps | 576.2 ps at SS, flat | P31 |
-| skew across all tiles | <= 100 ps | 80.5 ps at SS, flat | P31 |
-| tile utilization | 52% routed | 51.2% | T17 |
-| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,597 um2 (72.68 by 145.80 um), 102,475 um2 (624.24 by 164.16 um) | T17, P31 |
-| channels between tiles | <= 10 um | 5.1 um | P31 |
-| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | T17, P31 |
-| SLVT share | <= 28% at each level | tile 7.7%, top 3.8% | T17, P31 |
-| static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.359%, top 0.910%; 1.57% at 1.25 times | T17, P31 |
-| virus power draws the most | more than any bench run, same routed netlist | tile: virus 26.2 mW, next run 12.9 mW (the 888 ps run), sustained 400G mix 12.1 mW; top's own cells: virus 13.0 mW, next run 8.1 mW, sustained 6.5 mW; whole block: virus 221.8 mW, next run 111.3 mW, with each tile taken from its own port | T17, P31 |
-| instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,664, top 27,518, block 288,830, held to the plan within 2% | T17, P31 |
-| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | T17, P31 |
-| input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | |
-| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run at 943 ps, where non-MACsec frames of 65 to 70 bytes overflow at any depth; 400.24 Gb/s at 888 ps in the speed grade's run, where none overflow | P31 |
-| `FIFO_DEPTH` | 2 to 5, planned 3 | 3 | T17 |
+| target | requirement | 1.06 GHz (943 ps) | 1.125 GHz (888 ps) | run |
+|---|---|---|---|---|
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +84.3 ps; top met, 0 ps only where a lockup latch borrows; at flip-flops and clock gates of the top +70.1 ps (sign-off), +59.6 ps (flat) | tile +29.3 ps; top met, 0 ps at a lockup latch; at flip-flops and clock gates +15.1 ps (sign-off), +20.9 ps (flat) | T20, P36 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.9 ps; top +7.2 ps; flat +4.6 ps | the same | T20, P36 |
+| scan shift at 100 MHz | slack >= 0 | tile +4,304 ps setup; top +871.5 ps setup, +7.2 ps hold | tile the same; top +816.5 ps setup, 55 ps less than at 943 ps, +7.2 ps hold | T20, P36 |
+| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 595 ps, 565 ps for `in_valid`, and 630 ps, from the top's measured share) | met at every corner | T20, P36 |
+| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | met at every corner (the same 1,040 ps of a 1,776 ps `clk_cfg` period) | P36 |
+| `clk_core` insertion from the corner pin | <= 595 ps | 582.6 ps at SS, flat | the same layout and clock tree | P36 |
+| `clk_cfg` insertion from the corner pin | <= 714 ps | 580.2 ps at SS, flat | the same | P36 |
+| skew across all tiles | <= 100 ps | 85.8 ps at SS, flat | the same | P36 |
+| port registers about each level's mean (sign-off clock check) | 5% of the period | tile 38.7 of 47.2 ps; top 31.1 of 47.2 ps | tile 38.7 of 44.4 ps; top 31.1 of 44.4 ps | T20, P36 |
+| tile utilization | 52% routed | 51.6% | the same | T20 |
+| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,542 um2 (72.576 by 145.26 um), 101,950 um2 (623.088 by 163.62 um) | the same | T20, P36 |
+| channels between tiles | <= 10 um | 5.04 um | the same | P36 |
+| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | the same | T20, P36 |
+| SLVT share | <= 28% at each level | tile 7.6%, top 4.4% | the same | T20, P36 |
+| static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.382%, top 0.970%; 11.83 mV (1.69%) at 1.25 times | tile 0.405%, top 1.030%; 12.56 mV (1.79%) at 1.25 times | T20, P36 |
+| virus power draws the most | more than any bench run at that clock, same routed netlist | tile: virus 26.3 mW, next run 13.0 mW (the 888 ps run), sustained 12.2 mW; top's own cells: virus 13.1 mW, next run 8.2 mW, sustained 6.5 mW; whole block: virus 222.8 mW, next run 112.2 mW (the 888 ps run), sustained 104.5 mW | tile: virus 27.9 mW, next run 13.2 mW, sustained 12.7 mW; top's own cells: virus 13.9 mW, next run 8.7 mW, sustained 6.7 mW; whole block: virus 236.5 mW, next run 114.1 mW (overflow), sustained 108.7 mW | T20, P36 |
+| instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,803 (plan 32,664), top 28,621 (plan 27,518, **4.0% over, the check allows 2%**), block 291,045 (plan 288,830) | the same | T20, P36 |
+| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | the same | T20, P36 |
+| input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | the same | |
+| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run, where non-MACsec frames of 65 to 70 bytes overflow at any depth | 400.17 Gb/s at the least (`bench_min_line_gbps`); 400.24 Gb/s in the speed grade's run, where none overflow | T20, P36 |
+| `FIFO_DEPTH` | 2 to 5, planned 3 | 3 | 3 | T20 |
 
-The figures of T17 and P31 come from commit 754eb70 (see `runs/runs.rst`);
-sign-off reads a virus power of 25.6 mW a tile and 217.6 mW for the block.
+The figures of T20 and P36 come from commit 3316879 (see `runs/runs.rst`);
+sign-off reads a virus power of 25.7 mW a tile and 218.7 mW for the block at
+943 ps, and 27.3 and 232.2 mW at 888 ps.
 
 ## Layout of the repository
 
@@ -89,10 +94,13 @@ depend on the clock and run once. `make grade-checks-1060` and
 `grade-checks-1125` run, from each grade's sign-off runs and constraints, the
 flat timing, the setup at flip-flops, the clock insertion, the bench power
 of every run at that grade's clock on the tile, the top's own cells and the
-whole block, the virus activity, the IR maps and the grid currents. Each
-check has a self-test that shows it failing on a bad input (`make
-checks-selftest`, `flat-selftest`, `shift-selftest`, `power-compare-selftest`,
-`power-compare-top-selftest`, `power-compare-block-selftest`). `make handoff`
+whole block, the virus activity, the IR maps and the grid currents; in
+`make signoff` the 1.06 GHz grade's checks run beside the 1.125 GHz top's
+sign-off run. Each check has a self-test that shows it failing on a bad
+input (`make checks-selftest`, `flat-selftest`, `shift-selftest`,
+`power-compare-selftest`, `power-compare-top-selftest`,
+`power-compare-block-selftest`); the power self-tests read a grade's power
+folder, such as `POWER=build/power/1060`. `make handoff`
 collects the views for chip integration with a manifest (see
 `doc/integration.rst`). Build results go to `build/`.
 
@@ -101,6 +109,86 @@ sign-off, 1.6d), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Verilator and Yosys, and the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`. Only a `signoff` run that ends in SIGNOFF
 PASS signs a level off.
+
+## Release 2.0
+
+Release 2.0 is commit ad0a803, with the documents and run records of the
+commits after it. It closes the 1.125 GHz grade on one layout: the tile
+(run T20) and the top (run P36) are built at 888 ps and signed off at both
+grades, and a chip uses the same GDS, LEF, Liberty and netlists at either
+clock, with the SDC, virus activity and IR maps of its grade (review G3,
+`doc/integration.rst`). `make signoff` from a clean checkout of 80c8bde with
+an empty build folder (run R7, `runs/release_2_0.rst`) rebuilt T20 and P36
+with every recorded figure, gave SIGNOFF PASS under all four configurations
+and passed 23 of its 25 steps. The top's instance count failed (see Open),
+and the 1.06 GHz grade's virus activity step stopped on a script fault that
+ad0a803 fixes; that step passed when run again in R7's build folder with
+the fix. R8, `make signoff` from a clean checkout of ad0a803, rebuilt both
+layouts byte for byte; its record says how far it ran. The closure is in
+`runs/grade_1125_closure.rst`.
+
+| figure | release 1.3 at 943 ps | release 1.3 at 888 ps | release 2.0 at 943 ps | release 2.0 at 888 ps |
+|---|---|---|---|---|
+| layouts | T17, P31 (built at 943 ps) | the same, read at 888 ps | T20, P36 (built at 888 ps) | the same |
+| sign-off | SIGNOFF PASS at both levels | not signed off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
+| tile setup at SS, sign-off | +48.9 ps | -6.1 ps | +84.3 ps | +29.3 ps |
+| top setup at flip-flops and clock gates: sign-off, flat | +12.5, +21.6 ps | flat -33.4 ps | +70.1, +59.6 ps | +15.1, +20.9 ps |
+| hold at FF: tile, top, flat | +7.0, +4.9, +2.2 ps | | +6.9, +7.2, +4.6 ps | the same |
+| tile port registers from the mean (clock check's band) | 35.1 of 47.2 ps | | 38.7 of 47.2 ps | 38.7 of 44.4 ps |
+| insertion of `clk_core`, `clk_cfg`, skew over the tiles (SS) | 579.4, 576.2, 80.5 ps | | 582.6, 580.2, 85.8 ps | the same |
+| shift mode's mean arrival against the functional one (FF, SS) | -2.0, -2.7 ps | | -0.5, -1.2 ps | the same |
+| instances: tile, top, block | 32,664, 27,518, 288,830 | | 32,803, 28,621 (4.0% over the plan), 291,045 | the same |
+| top hold buffers | 605 | | 1,296 | the same |
+| tile utilization; SLVT share of tile and top | 51.2%; 7.7%, 3.8% | | 51.6%; 7.6%, 4.4% | the same |
+| die areas: tile, top | 10,597, 102,475 um2 | | 10,542, 101,950 um2 | the same |
+| sign-off virus power: tile, block | 25.6, 217.6 mW | | 25.7, 218.7 mW | 27.3, 232.2 mW |
+| static drop at virus power: tile, top | 0.359%, 0.910% | | 0.382%, 0.970% | 0.405%, 1.030% |
+| bench power, virus against the next run: tile, block | 26.2 against 12.9 mW, 221.8 against 111.3 mW | | 26.3 against 13.0 mW, 222.8 against 112.2 mW | 27.9 against 13.2 mW, 236.5 against 114.1 mW |
+| mutants caught, tile and top: all, control | 28 of 30, 15 of 20; 29 of 30, 18 of 20 | | the same | the same |
+| CI | 1,292 s (7 steps) | | 1,214 s (11 steps, beside R7's first 20 minutes) | |
+| `make signoff` | R6: 126 min for two levels, then 58 min for two steps run again | | R7: 207 min for four configurations and both grades' checks | |
+
+Closed in this release:
+
+- the 1.125 GHz grade: `carvel_tile_1125` and `carvel_top_1125` give
+  SIGNOFF PASS with the release bars on the released layouts, with the
+  grade's locked limits, its SDC made from the released files with
+  `core_period` 888, the virus at 888 ps and the released bench runs at
+  943 ps (review G1, G2);
+- `in_valid` has a tile budget of its own, 565 ps, from the top's measured
+  share (plan, Port budgets), and no clock gate changed (review H2);
+- flat timing counts the top's budgets from the strip's register, as the
+  plan and sign-off do; the `scan_in` pins into tile 0 keep their hold
+  flat, and flat timing passes in both modes at every corner at both grades;
+- the tile's own clock spread, flat at SS, is 75.3 ps in P36 against
+  81.7 ps in the trial and 70.4 ps in T17: each first-stage clock gate that
+  the tree left more than 6 ps ahead of its group takes one buffer, and
+  builds one padding step either side stay within 3 ps of the released one
+  (the event register, which keeps the tree's arrival, sets the rest);
+- each top names its own grade's tile run, so the 943 ps top counts
+  25.7 mW a tile and the 888 ps top 27.3 mW (review H1);
+- each grade's SDC, virus activity and IR maps are handed off, and the
+  manifest names the grade of every file (review G3);
+- the shift mode's mean arrival lies within 1.2 ps of the functional one.
+
+Open:
+
+- the top's instance count, 28,621 against the plan's 27,518 and the
+  check's limit of 28,068: 691 more hold buffers, at the tiles' `in_data`
+  pins (451, most in tiles 2 and 3) and at the counters' read registers
+  (489 at the strip's registers against 98), because the strip's own trees
+  came out about 9 ps shallower, and 423 more cells from synthesis and
+  repair at 888 ps. Three trial builds reach 28,152 at best, each at the
+  cost of the port-register band or the insertion limit
+  (`runs/grade_1125_closure.rst`, Instance count of the top);
+- surviving mutants: tile 30, 96 and 103 change only what the interface
+  specification leaves open; tile 31, 91, 98 and 99 and top 27 are proved
+  to change no output by the project's own proofs, which sign-off's mutant
+  check does not finish; top 101 and 102 hold an input register's clock
+  gate open, which no port shows;
+- electromigration, dynamic IR drop and crosstalk were not checked
+  (`doc/integration.rst`, Not checked);
+- both die areas lie within 60 um2 and 550 um2 of their outline goals.
 
 ## Release 1.3
 
