@@ -534,8 +534,8 @@ registers and the tile have a whole ``clk_core`` period, because every
      - 565 in
      - 425 at the die pin, plus 140 for the top's share of this pin's path
        at SS, which has no hold delay cell: flat timing, counted from the
-       strip's register, read that share as 132 ps in run P35 and 145 ps
-       in the trial P34
+       strip's register, read that share as 132 ps in run P35, 129 ps in
+       P36 and 145 ps in the trial P34
    * - ``out_*``
      - 630 out
      - 470 at the die pin, plus 160 for the wire, the top's port buffer on
