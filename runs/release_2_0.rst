@@ -123,4 +123,9 @@ Not checked
 -----------
 
 The mutant proofs (about two hours) are not part of ``make signoff`` and
-were not run again. The power self-tests were not run in R7.
+were not run again. The self-tests are not part of ``make signoff`` either;
+after R7 they ran in its build folder, the power ones with
+``POWER=build/power/1060``, and each showed its check failing on its bad
+inputs: ``power-compare-selftest`` (170 s), ``power-compare-top-selftest``
+(89 s), ``power-compare-block-selftest`` (146 s), ``flat-selftest`` (38 s),
+``shift-selftest`` (2 s) and ``checks-selftest`` (3 s).
