@@ -4,7 +4,9 @@ Release 2.0 (R7, R8)
 Release 2.0 closes the 1.125 GHz grade on the layouts T20 and P36 (record
 Closure of the 1.125 GHz grade). Its commit is ad0a803. R7 ran ``make
 signoff`` from a clean checkout of 80c8bde, which differs from ad0a803 only
-in the fix of one step that R7 found failing (below).
+in the fix of one step that R7 found failing (below), and R8 ran it from a
+clean checkout of ad0a803: SIGNOFF PASS under all four configurations and
+24 of 25 steps, the top's instance count failing.
 
 R7, on commit 80c8bde
 ---------------------
@@ -114,10 +116,50 @@ released configurations took 130 and 455 s::
 R8, on commit ad0a803
 ---------------------
 
-R8 is ``make signoff`` from a fresh clone of ad0a803 with an empty build
-folder, started when R7's virus activity step failed. At the time of
-writing it had rebuilt both layouts byte for byte equal to R7's and given
-SIGNOFF PASS on ``carvel_tile``; its remaining steps were running.
+R8 is ``make signoff`` from a fresh clone of ad0a803, the release commit,
+with an empty build folder and the same defaults, started when R7's virus
+activity step failed::
+
+    pass  tile-layout (121 s)
+    pass  top-layout (185 s)
+    pass  tile-signoff (890 s)
+          SIGNOFF PASS carvel_tile: 29 passed; not applicable: lock, frozen, macros, antenna, levels
+    pass  tile_1125-signoff (891 s)
+          SIGNOFF PASS carvel_tile_1125: 29 passed; not applicable: lock, frozen, macros, antenna, levels
+    pass  top-signoff (1931 s)
+          SIGNOFF PASS carvel_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+    pass  top_1125-signoff (1993 s)
+          SIGNOFF PASS carvel_top_1125: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+    pass  flat-timing-1125 (45 s)
+    pass  flat-setup-flops-1125 (7 s)
+    pass  clock-insertion-1125 (17 s)
+    pass  power-compare-1125 (1007 s)
+    pass  power-compare-top-1125 (530 s)
+    pass  power-compare-block-1125 (4402 s)
+    pass  virus-activity-1125 (141 s)
+    pass  ir-maps-1125 (18 s)
+    FAIL  checks (7 s)
+          Check top instances: FAIL (28,621 against the plan's 27,518, limit 28,068; ...)
+    pass  shift-tile (1 s)
+    pass  shift-top (4 s)
+    pass  flat-timing-1060 (58 s)
+    pass  flat-setup-flops-1060 (13 s)
+    pass  clock-insertion-1060 (26 s)
+    pass  power-compare-1060 (979 s)
+    pass  power-compare-top-1060 (474 s)
+    pass  power-compare-block-1060 (4536 s)
+    pass  virus-activity-1060 (136 s)
+    pass  ir-maps-1060 (14 s)
+    signoff: 24 passed, 1 failed in 202 min 58 s
+
+R8 rebuilt the tile's and the top's DEFs and the tile's netlist byte for
+byte equal to R7's, and its four reports hold every one of the 66 figures
+recorded in ``runs/signoff.csv``. Its bench power tables give the same
+figures as R7's (block virus 222.759 against 112.248 mW at 943 ps, 236.532
+against 114.052 mW at 888 ps, the virus highest in every part), and its IR
+sums at 1.25 times the virus power are 11.83 and 12.56 mV VDD against
+21 mV. The virus activity step passes at both grades. The one failing step
+is the top's instance count, which stands open.
 
 Not checked
 -----------

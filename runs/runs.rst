@@ -623,12 +623,12 @@ Commits name the RTL and scripts that the run used.
    * - R8
      - both
      - ad0a803
-     - ``make signoff`` from a clean checkout of release 2.0 (see ``release_2_0.rst``)
-     - 
-     - 
-     - 
+     - ``make signoff`` from a clean checkout of release 2.0: SIGNOFF PASS under all four configurations; 24 of 25 steps, the top's instance count failed (see ``release_2_0.rst``)
+     - tile +84.3 at 943 ps, +29.3 at 888 ps; top met
+     - 0
+     - tile +6.9, top +7.2 (FF)
      -
-     -
+     - 0
      - layouts byte for byte equal to R7's
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),

@@ -13,7 +13,7 @@ virus.
 
 ![The routed top of run P36: eight tiles over the strip](runs/top_routed.png)
 
-**Status: one layout serves both speed grades, and all four sign-off configurations give SIGNOFF PASS with the release bars; one project check, the top's instance count, misses.** The strip tile (run T20) and the top with its eight tiles (run P36) are built at 888 ps. Each passed a whole run of the sign-off command with `--release` at 1.06 GHz (`carvel_tile`, `carvel_top`, 943 ps) and at 1.125 GHz (`carvel_tile_1125`, `carvel_top_1125`, 888 ps), in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from a clean checkout (run R7, release 2.0). The project's checks (SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power at three levels, virus activity, IR maps) pass at both grades, the 1.06 GHz virus activity with the fix of commit ad0a803, and the pending list is empty. The top's instance count, 28,621, is 4.0% over the corrected plan where the check allows 2%, because of hold buffers and the repair at 888 ps (`runs/grade_1125_closure.rst`); the block's, 291,045, is within it. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
+**Status: one layout serves both speed grades, and all four sign-off configurations give SIGNOFF PASS with the release bars; one project check, the top's instance count, misses.** The strip tile (run T20) and the top with its eight tiles (run P36) are built at 888 ps. Each passed a whole run of the sign-off command with `--release` at 1.06 GHz (`carvel_tile`, `carvel_top`, 943 ps) and at 1.125 GHz (`carvel_tile_1125`, `carvel_top_1125`, 888 ps), in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from clean checkouts (runs R7 and R8, release 2.0). The project's checks (SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power at three levels, virus activity, IR maps) pass at both grades, the 1.06 GHz virus activity with the fix of commit ad0a803, and the pending list is empty. The top's instance count, 28,621, is 4.0% over the corrected plan where the check allows 2%, because of hold buffers and the repair at 888 ps (`runs/grade_1125_closure.rst`); the block's, 291,045, is within it. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
 
 ## Targets and results
 
@@ -123,8 +123,10 @@ with every recorded figure, gave SIGNOFF PASS under all four configurations
 and passed 23 of its 25 steps. The top's instance count failed (see Open),
 and the 1.06 GHz grade's virus activity step stopped on a script fault that
 ad0a803 fixes; that step passed when run again in R7's build folder with
-the fix. R8, `make signoff` from a clean checkout of ad0a803, rebuilt both
-layouts byte for byte; its record says how far it ran. The closure is in
+the fix. R8, `make signoff` from a clean checkout of ad0a803 with an empty build
+folder, rebuilt both layouts byte for byte, gave SIGNOFF PASS under all four
+configurations with every recorded figure, and passed 24 of its 25 steps in
+203 minutes, the top's instance count failing. The closure is in
 `runs/grade_1125_closure.rst`.
 
 | figure | release 1.3 at 943 ps | release 1.3 at 888 ps | release 2.0 at 943 ps | release 2.0 at 888 ps |
@@ -146,7 +148,7 @@ layouts byte for byte; its record says how far it ran. The closure is in
 | bench power, virus against the next run: tile, block | 26.2 against 12.9 mW, 221.8 against 111.3 mW | | 26.3 against 13.0 mW, 222.8 against 112.2 mW | 27.9 against 13.2 mW, 236.5 against 114.1 mW |
 | mutants caught, tile and top: all, control | 28 of 30, 15 of 20; 29 of 30, 18 of 20 | | the same | the same |
 | CI | 1,292 s (7 steps) | | 1,214 s (11 steps, beside R7's first 20 minutes) | |
-| `make signoff` | R6: 126 min for two levels, then 58 min for two steps run again | | R7: 207 min for four configurations and both grades' checks | |
+| `make signoff` | R6: 126 min for two levels, then 58 min for two steps run again | | R7: 207 min, R8: 203 min, for four configurations and both grades' checks | |
 
 Closed in this release:
 
