@@ -109,22 +109,22 @@ a few picoseconds of the reference leaves the stream's hold to the block.
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low, and each
-may be asserted alone and at any time, because both are synchronized inside.
-A core reset flushes the tiles, closes an output frame that is being sent
-with one word that carries ``out_eof`` and ``out_error``, clears the
-counters, and holds off AXI accesses to the counters until it ends. After
-it, each tile discards input until the next frame start, without counting an
-error. A configuration reset returns the AXI slave and the configuration
-registers to their reset values, holds the AXI ready and valid outputs low,
-and the tiles take that configuration at their next frame start. Counters
-keep counting through it. ``clk_cfg`` and ``cfg_phase`` keep running through
-every reset. While both resets are asserted, also from power-up, ``clk_cfg``
-runs at the ``clk_core`` rate with ``cfg_phase`` high, and it returns to half
-the rate in a known phase when either is released. No sequence between the
-two resets is needed. The first AXI access is accepted in the first
-``clk_cfg`` cycle after the synchronized reset ends (interface
-specification, Clocks and resets).
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low, and each may
+be asserted alone and at any time, because both are synchronized inside. A
+pulse shorter than one cycle of its own clock may be ignored. A core reset
+flushes the tiles, closes an output frame that is being sent with one word
+that carries ``out_eof`` and ``out_error``, clears the counters, and accepts
+no new AXI access until it ends. After it, each tile discards input until the
+next frame start, without counting an error. A configuration reset returns the
+AXI slave and the configuration registers to their reset values, holds the AXI
+ready and valid outputs low, and the tiles take that configuration at their
+next frame start. Counters keep counting through it. ``clk_cfg`` and
+``cfg_phase`` keep running through every reset. While both resets are
+asserted, also from power-up, ``clk_cfg`` runs at the ``clk_core`` rate with
+``cfg_phase`` high, and it returns to half the rate in a known phase when
+either is released. No sequence between the two resets is needed. The first
+AXI access is accepted in the first ``clk_cfg`` cycle after the synchronized
+reset ends (interface specification, Clocks and resets).
 
 Power
 -----

@@ -46,10 +46,17 @@ master outside should launch on the ``clk_core`` edge that ends a cycle with
 ``cfg_phase`` high and sample on the same kind of edge.
 
 Both reset inputs are synchronized inside the top, so they may change at any
-time. Assertion and release take effect within five cycles of the clock
-concerned after the pin changes. A core reset reaches the AXI slave's ready
-outputs at least one ``clk_cfg`` cycle before it reaches the counters, so no
-counter access is accepted once the counters start to clear.
+time. A pulse shorter than one cycle of the clock concerned (``clk_core`` for
+``rst_core_n``, ``clk_cfg`` for ``rst_cfg_n``) may be ignored. Counting
+rising edges of the clock concerned after the pin changes, a core reset drops
+``awready``, ``wready`` and ``arready`` by the fourth ``clk_core`` edge and
+shows at the stream outputs (a closing word or ``out_valid`` low) from the
+sixth. After its release the readies return by the sixth edge, and a tile
+takes a frame start presented after the fifth. A configuration reset reaches
+every AXI output, and leaves it, by the fifth ``clk_cfg`` edge. A core reset
+reaches the AXI slave's ready outputs at least one ``clk_cfg`` cycle before
+it reaches the counters, so no counter access is accepted once the counters
+start to clear.
 
 ``clk_cfg`` keeps running through every reset. While both reset pins are low,
 the divider passes every ``clk_core`` pulse, so ``clk_cfg`` runs at the
@@ -74,7 +81,8 @@ the divider.
    * - ``rst_core_n`` alone
      - Every tile is flushed. A tile that has sent part of an output frame
        sends one more word with ``out_eof`` and ``out_error`` (see Reset of a
-       tile). All counters are cleared and held at zero. The AXI slave holds
+       tile). All counters are cleared and held at zero. Whether ``BYTES``
+       counts the closing word is not specified. The AXI slave holds
        ``awready``, ``wready`` and ``arready`` low for as long as the core
        reset lasts, so no access is accepted while the counters are in reset.
        An access already accepted completes normally. The configuration
@@ -218,7 +226,8 @@ Outcomes
 ~~~~~~~~
 
 Every frame that starts while its port is enabled is counted once as received
-and ends in exactly one outcome. The first row that applies is taken.
+and ends in exactly one outcome, unless a core reset cuts it, when it may end
+without an outcome. The first row that applies is taken.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +406,8 @@ Configuration and events between tile and top
    * - ``evt_received``
      - out
      - 1
-     - a frame start was taken while enabled
+     - a frame start was taken while enabled, high in the second cycle after
+       the start is presented
    * - ``evt_stripped``, ``evt_passed``, ``evt_dropped``, ``evt_runt``,
        ``evt_proto``, ``evt_overflow``
      - out
@@ -415,8 +425,10 @@ Configuration and events between tile and top
      - scan
 
 A frame's outcome event comes no earlier than the cycle its end (or missing
-end) is presented and no later than the cycle its last word is shown, or 12
-cycles after its end for a frame without output.
+end) is presented and no later than 12 cycles after its end or the cycle its
+last word is shown, whichever is later. A stray end's event comes no later
+than 12 cycles after its word, counted from the next valid word when the same
+word starts a frame.
 
 AXI4-Lite slave
 ---------------
@@ -431,12 +443,13 @@ The protection inputs are ignored and every response is OKAY.
 * The write address and write data are accepted independently, in either
   order or together. Once both are held, the write is performed in the next
   cycle and the response is raised in that cycle. No further write address or
-  data is accepted until the response has been taken.
+  data is accepted before the cycle after the one in which the response is
+  taken.
 * A read address is accepted when no read response is waiting. For an
   address accepted in ``clk_cfg`` cycle ``n``, the data is sampled at the
   ``clk_cfg`` edge that ends cycle ``n+1``, and ``rvalid`` is raised with the
-  data in cycle ``n+3``. No further read is accepted until the response has
-  been taken.
+  data in cycle ``n+3``. No further read is accepted before the cycle after
+  the one in which the response is taken.
 * A read and a write are served independently. When the read address is
   accepted in the same cycle as the last of the write address and data, the
   read returns the value from before the write. When it is accepted later,
@@ -514,7 +527,8 @@ Global registers start at 0x800.
    * - 0x800
      - ``INFO``
      - R
-     - bits 3:0 number of ports (8), bits 11:8 ``FIFO_DEPTH``
+     - bits 3:0 number of ports (8), bits 11:8 ``FIFO_DEPTH``; other bits
+       read 0
    * - 0x804
      - ``CLEAR_ALL``
      - W
@@ -533,10 +547,10 @@ Frame counters are 40 bits wide and the byte counter 48. They are on
   of the same counter gives one consistent value. The snapshot is zero after
   a configuration reset.
 * Clear. A clear write takes effect in one ``clk_core`` cycle. A read
-  accepted two or more ``clk_cfg`` cycles after the clear's write response
-  sees the cleared counter plus the events since. If a clear and an event fall
-  in the same ``clk_core`` cycle, the counter holds the event's increment
-  afterwards, so the event is never lost.
+  accepted two or more ``clk_cfg`` cycles after the cycle in which the
+  clear's ``bvalid`` is raised sees the cleared counter plus the events
+  since. If a clear and an event fall in the same ``clk_core`` cycle, the
+  counter holds the event's increment afterwards, so the event is never lost.
 * A read returns the counter as it stood at the ``clk_core`` edge at which
   the data is sampled, so events in that cycle are not yet included.
 
