@@ -1,4 +1,4 @@
-# Port buffers, with delay cells at the stream inputs
+# Port buffers, with delay cells at the stream and AXI inputs
 
 set block [ord::get_db_block]
 
@@ -15,10 +15,18 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # the die pin. Sign-off reads the tile by its timing model, though, and wants
 # a buffer between every port and the tile pin, and the stream inputs need
 # hold delay in the top as well (runs P11 and P18). Each stream input's
-# buffer is therefore a small hold delay cell, which gives that delay in
-# place of a plain buffer and hold buffers behind it. A buffer whose output
-# meets only a tile pin belongs to a stream input. The scan ports keep plain
-# buffers, since the chains are stitched through them.
+# buffer is therefore a hold delay cell, which gives that delay in place of
+# a plain buffer and hold buffers behind it. A buffer whose output meets only
+# a tile pin belongs to a stream input. The scan ports keep plain buffers,
+# since the chains are stitched through them.
+#
+# The data, start and end bits take HB2, 7.5 ps more than HB1 at FF and
+# 14 ps more at SS. With HB1 the trunk reached tiles 2 and 3 about 7 ps after
+# tile 7 at FF, and the top put 451 hold buffers at their in_data pins (run
+# P36); with HB2 it put 3 (run P45), and the top's share of these paths at
+# SS stays within their budget (plan, Port budgets). in_valid keeps HB1: it
+# took no hold buffer with it, and its budget counts the top's share of its
+# path more closely.
 proc tile_side {net buffer} {
   set others 0
   foreach iterm [$net getITerms] {
@@ -33,7 +41,8 @@ proc tile_side {net buffer} {
   return [expr {$others == 1 && [llength [$net getBTerms]] == 0}]
 }
 
-set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+set valid_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 set stream_inputs 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -46,14 +55,49 @@ foreach port [$block getBTerms] {
     continue
   }
   if {[tile_side [[$buffer findITerm Y] getNet] $buffer]} {
-    $buffer swapMaster $delay_master
+    $buffer swapMaster [expr {[string match in_valid* [$port getName]] ? $valid_master : $delay_master}]
     incr stream_inputs
   }
 }
 if {$stream_inputs != 8 * 527} {
   error "$stream_inputs stream inputs found, not [expr {8 * 527}]"
 }
-lappend port_buffers [$delay_master getName]
+lappend port_buffers [$delay_master getName] [$valid_master getName]
+
+# AXI inputs
+# In shift mode the slave's registers take clk_core through the divider's
+# gate and clk_cfg's trunk, and the AXI inputs count from the mean arrival of
+# all registers, so the data and address bits, each of which meets one
+# register, came some 60 ps short of hold at FF and took 218 hold buffers,
+# four to seven a bit (run P36). Their buffers are the largest hold delay
+# cell, about 25 ps slower than BUFx2 at FF; with it these bits took 109
+# hold buffers (run P45), and the AXI budgets leave their setup over 150 ps
+# in hand at SS.
+set axi_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set axi_inputs 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || ![string match s_axil_* [$port getName]] || $net eq "NULL"
+      || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[[$buffer getMaster] getName] ni $port_buffers} {
+    continue
+  }
+  set output [$buffer findITerm Y]
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  if {[llength $loads] == 1 && [regexp {^(DFF|SDF)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    $buffer swapMaster $axi_master
+    incr axi_inputs
+  }
+}
+# Bits [11:2] of both addresses, and the 18 data and 3 strobe bits that a
+# register keeps
+if {$axi_inputs != 2 * 10 + 18 + 3} {
+  error "$axi_inputs AXI inputs meet one register, not [expr {2 * 10 + 18 + 3}]"
+}
+lappend port_buffers [$axi_master getName]
 
 # Kept from the removal of buffers
 set kept 0
@@ -69,7 +113,7 @@ foreach port [$block getBTerms] {
     }
   }
 }
-puts "Port buffers: $kept, of which $stream_inputs are delay cells at stream inputs"
+puts "Port buffers: $kept, of which $stream_inputs are delay cells at stream inputs and $axi_inputs at AXI inputs"
 
 # Stream buffers
 # A buffer whose other side meets only a tile pin belongs to a stream port

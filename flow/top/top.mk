@@ -28,10 +28,18 @@ TOP_TILE_GDS ?= $(BUILD_DIR)/tile/orfs/results/asap7/tile/base/6_final.gds
 # the SLVT share on their own.
 TOP_DONT_USE := $(KIT_DONT_USE) BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
+# Hold repair before routing may use the kit's hold delay cells, which the
+# list above keeps from every other step. One such cell stands for two or
+# three plain hold buffers where an end misses by more than one buffer's
+# delay: the top took 601 hold buffers with them and 730 without (runs P45
+# and P44, which differ in this alone).
+TOP_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 ORFS_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP)/orfs) \
   TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_GDS=$(abspath $(TOP_TILE_GDS)) TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) \
-  CTS_SKEW_ARGS="$(call pnr_skew_bound,$(TOP_MAX_SKEW))" $(ORFS_TOOLS) $(HOLD_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  CTS_SKEW_ARGS="$(call pnr_skew_bound,$(TOP_MAX_SKEW))" $(ORFS_TOOLS) $(HOLD_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)"
 
 .PHONY: top-views top-ir-estimate top-synth top-floorplan top-place top-report top-picture \
   top-check top-equivalence top-floorplan-check top-check-faults top-ci \
