@@ -5,7 +5,7 @@ These notes are for the chip team that places Carvel-SRE beside the MAC and
 decrypt cluster and the packet-buffer writers. The ports and registers are
 specified in the interface document (Carvel-SRE interface), and the floorplan
 and budgets in the plan (Carvel-SRE plan). Figures come from the signed-off
-layouts of runs T20 (tile) and P36 (top), which serve both speed grades,
+layouts of runs T20 (tile) and P45 (top), which serve both speed grades,
 unless a row names another run.
 
 Placement and pins
@@ -69,7 +69,7 @@ the ``clk_core`` pin matches that mean at each corner, within the skew that
 the block keeps among its port registers. The budgets are then 425 ps for
 inputs and 470 ps for outputs, each with a minimum of 0.
 
-.. list-table:: Clock latency from the ``clk_core`` pin (flat, run P36, either grade)
+.. list-table:: Clock latency from the ``clk_core`` pin (flat, run P45, either grade)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -78,33 +78,36 @@ inputs and 470 ps for outputs, each with a minimum of 0.
      - TT
      - FF
    * - register that the port budgets count from, early to late arrival
-     - 479 to 552 ps
-     - 372 to 428 ps
-     - 317 to 362 ps
+     - 481 to 553 ps
+     - 374 to 429 ps
+     - 317 to 364 ps
    * - each tile's registers, latest arrival
-     - 572 to 582 ps
-     - 451 to 460 ps
-     - 386 to 395 ps
+     - 574 to 585 ps
+     - 452 to 463 ps
+     - 388 to 398 ps
    * - latest register, ``clk_core`` (limit 595 ps at SS)
-     - 582.6 ps
-     - 460.0 ps
-     - 395.4 ps
+     - 584.7 ps
+     - 462.7 ps
+     - 398.3 ps
    * - latest register, ``clk_cfg`` (limit 714 ps at SS)
-     - 580.2 ps
-     - 448.5 ps
-     - 378.6 ps
+     - 578.1 ps
+     - 446.8 ps
+     - 377.0 ps
    * - skew over all tiles' registers (limit 100 ps)
-     - 85.8 ps
-     - 66.9 ps
-     - 57.7 ps
+     - 86.5 ps
+     - 68.1 ps
+     - 59.0 ps
 
 Sign-off's ``at_mean_arrival`` procedure takes one of the strip's counter
-registers as the reference at each corner (``u_port_5.u_bytes.low[11]`` at
-SS, ``u_port_6.u_received.high[9]`` at TT, ``u_port_4.u_stripped.low[1]`` at
-FF in P36). The MAC cluster and the writers should match its arrival. Inside each
-tile the input stage is clocked 13 to 21 ps before that mean at FF and the
-output register 1 to 9 ps after it (plan, Clock), so a cluster clock within
-a few picoseconds of the reference leaves the stream's hold to the block.
+registers as the reference at each corner (``u_port_3.u_overflow.high[31]``
+at SS, ``u_port_6.u_passed.high[34]`` at TT, ``u_port_6.u_passed.low[4]`` at
+FF in P45). The MAC cluster and the writers should match its arrival. Inside each
+tile, flat at FF in P45 (``make clock-groups``), the input register's latest
+flip-flops are clocked 3.2 ps (tile 2) to 12.9 ps (tile 7) before that mean
+and the output register's mean 16.3 to 26.0 ps after it (plan, Clock). At
+sign-off the stream keeps +22.0 ps of hold at the tiles' input pins and
++69.8 ps at the outputs at FF, so a cluster clock within a few picoseconds
+of the reference leaves the stream's hold to the block.
 
 Resets
 ------
@@ -137,7 +140,7 @@ centre of each pad). The static IR drop limit of 3% of 0.7 V at 1.25 times
 the virus power is shared as 0.8% to each tile and 1.6% to the top at virus
 power.
 
-.. list-table:: Static drop at virus power (runs T20 and P36)
+.. list-table:: Static drop at virus power (runs T20 and P45)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -148,18 +151,18 @@ power.
      - top at 888 ps
    * - VDD
      - 0.382% (2.67 mV)
-     - 0.970% (6.79 mV)
+     - 0.914% (6.39 mV)
      - 0.405% (2.84 mV)
-     - 1.030% (7.21 mV)
+     - 0.970% (6.79 mV)
    * - VSS
      - 0.366% (2.56 mV)
-     - 0.862% (6.03 mV)
+     - 0.846% (5.92 mV)
      - 0.389% (2.72 mV)
-     - 0.915% (6.40 mV)
+     - 0.898% (6.29 mV)
 
 Added, and at 1.25 times the virus power, the two levels drop at most
-11.83 mV (1.69%) at 1.06 GHz and 12.56 mV (1.79%) at 1.125 GHz, against 21 mV. The
-virus draws 218.7 mW for the block at 943 ps and 232.2 mW at 888 ps.
+11.33 mV (1.62%) at 1.06 GHz and 12.03 mV (1.72%) at 1.125 GHz, against 21 mV. The
+virus draws 218.6 mW for the block at 943 ps and 232.1 mW at 888 ps.
 
 The maps and the peak current of each strap and via layer are in
 ``runs/ir_maps.rst``. The kit's technology LEF gives no current-density

@@ -477,15 +477,16 @@ bit had a plain buffer in the top and one in the tile, and the top added
 hold buffers behind its own, 308,130 instances in all (runs T7 and P9,
 ``runs/top_stream_buffers.rst``).
 
-The layouts built at 888 ps for both grades (runs T20 and P36) have 32,803
-a tile, within 2%, and 28,621 at the top, 4.0% over, 291,045 in all. The
-top has 691 more hold buffers, 184 more cells from synthesis and 239 more
-from the repair. The hold buffers follow the strip's own clock trees, which
-came out about 9 ps shallower in P36, so that the stream's inputs and the
-counters' read registers have less hold in hand (see Clock). Three trial
-builds cut the count to 28,152 at best, each at the cost of another limit,
-and the top's count is open against this plan (record Closure of the
-1.125 GHz grade).
+The layouts built at 888 ps for both grades have 32,803 a tile (run T20),
+within 2%. The top of release 2.0 (run P36) had 28,621, 4.0% over: 691
+more hold buffers than P31, 184 more cells from synthesis and 239 more from
+the repair. Its hold buffers stood at the stream inputs of tiles 2 and 3,
+which the trunk reaches last, at the counters' read registers, on scan hops
+and at the AXI inputs (see Clock). The top of run P45, built since release
+2.1, has 27,961, 1.6% over, and 290,385 in all: the stream's data, start
+and end inputs take HB2 as their port buffer, the AXI inputs that meet one
+register HB4, and the hold repair before routing may use the hold delay
+cells, which leaves 601 hold buffers (record Instance count of the top).
 
 Port budgets
 ------------
@@ -497,9 +498,9 @@ the stream are the tiles' input and output registers, which are clocked on
 purpose ahead of and behind that mean (see Clock). The MAC cluster and the
 writers must therefore see a clock whose latency matches the strip's mean,
 the register that sign-off counts from, and not the tiles' port registers.
-The stream's hold at sign-off bounds how far they may stray: in run P36 the
-inputs keep +18.6 ps at FF at the tiles' pins, so the cluster's clock may
-come at most that much early, and the outputs +68.6 ps, so the writers' may
+The stream's hold at sign-off bounds how far they may stray: in run P45 the
+inputs keep +22.0 ps at FF at the tiles' pins, so the cluster's clock may
+come at most that much early, and the outputs +69.8 ps, so the writers' may
 come at most that much late. The integration notes give the figures.
 
 The tile's budgets are the top's plus what the top spends between its pins
@@ -507,8 +508,10 @@ and the tile's, measured on the routed top at SS over every stream bit. Each
 stream pin has one buffer inside the tile and one cell in the top, because
 sign-off reads the tile by its timing model and wants a buffer between every
 top port and the tile pin behind it. On the way in, the top's cell is a
-small hold delay cell, chosen while the trunk reached the tiles' input
-registers later than the mean arrival that the budget counts from, at FF.
+hold delay cell, chosen while the trunk reached the tiles' input registers
+later than the mean arrival that the budget counts from, at FF: HB2 on the
+data, start and end bits since run P45, 7.5 ps slower than HB1 at FF, and
+HB1 on ``in_valid``, whose budget counts the top's share more closely.
 The tile's own buffer on every stream input but ``in_valid`` is a larger
 hold delay cell, which gives most of that delay once in each tile (record of
 runs T8 to T11). What the top spends is therefore mostly hold delay, which
@@ -699,6 +702,14 @@ SS. A strip tap one buffer longer takes those buffers away but puts the
 strip's latest register about 19 ps later, past the insertion limit from
 582.6 ps, and unpadded input gates take them away but give back the
 port-register band at 888 ps (record Closure of the 1.125 GHz grade).
+Tiles 2 and 3 come last because the trunk's net from its west node was
+routed round by the die's south edge, 25 um longer than its twin in the
+east. Since run P45 the stream's data, start and end inputs take a larger
+hold delay cell in the top instead (see Port budgets), and the top puts 3
+hold buffers at the tiles' stream pins (record Instance count of the top).
+The clock is as in P36: in P45 the input stage's latest registers come 3.2
+to 12.9 ps before the strip's mean at FF, and the trunk reaches the tile
+pins within 10.2 ps at FF and 11.0 ps at SS.
 
 The offsets are made for the pin timing of the stream, but sign-off's clock
 check, which bounds the port registers at 5% of the period around each

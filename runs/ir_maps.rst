@@ -21,13 +21,14 @@ currents differ from P20's tables by 0.001 mA/um at most (M1, M2 and M5 on
 VDD) at the tables' precision. The tile's maps came out the same, byte for
 byte.
 
-Since release 2.0 the four maps in ``runs/`` are those of T20 and P36 at
-1.06 GHz, drawn from R7's sign-off runs by ``make ir-maps-1060
-IR_MAPS=runs IR_TILE_RUN=T20 IR_TOP_RUN=P36``, and the maps of the
+Since release 2.1 the four maps in ``runs/`` are those of T20 and P45 at
+1.06 GHz, drawn from R9's sign-off runs by ``make ir-maps-1060
+IR_MAPS=runs IR_TILE_RUN=T20 IR_TOP_RUN=P45``, and the maps of the
 1.125 GHz grade, at its virus power at 888 ps, are
 ``runs/tile_1125_ir_vdd.png`` and the like, drawn by ``make ir-maps-1125``
-with the same settings. Their worst nodes are in ``grade_1125_closure.rst``;
-the tables below stay those of T12 and P20.
+with the same settings. The tile's maps came out byte for byte as in
+release 2.0. The top's worst nodes are in ``release_2_1.rst``; the tables
+below stay those of T12 and P20.
 
 How the figures are made
 ------------------------

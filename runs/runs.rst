@@ -630,6 +630,76 @@ Commits name the RTL and scripts that the run used.
      -
      - 0
      - layouts byte for byte equal to R7's
+   * - P40
+     - top
+     - 229c52c + changes
+     - trial: P36 with the hold margin of the repairs before routing at 5 ps; not kept
+     -
+     -
+     -
+     -
+     -
+     - 28,909 instances, 1,436 hold buffers
+   * - P41
+     - top
+     - 229c52c + changes
+     - trial: P36 with the ``clk_cfg`` taps one buffer shorter against ``clk_core``'s; not kept
+     -
+     -
+     -
+     -
+     -
+     - 29,753 instances, 2,465 hold buffers
+   * - P42
+     - top
+     - 229c52c + changes
+     - trial: HB2 at every stream input, HB4 at 41 AXI inputs; sign-off's slack and electrical checks pass at 888 ps; not kept
+     -
+     -
+     -
+     -
+     -
+     - 27,933 instances, 580 hold buffers
+   * - P43
+     - top
+     - 229c52c + changes
+     - trial: P42, and hold repair before routing may use the hold delay cells; sign-off's slack and electrical checks pass at 888 ps; not kept
+     -
+     -
+     -
+     -
+     -
+     - 27,782 instances, 429 hold buffers
+   * - P44
+     - top
+     - 229c52c + changes
+     - trial: P42 with ``in_valid`` at HB1; not kept
+     -
+     -
+     -
+     -
+     -
+     - 28,014 instances, 730 hold buffers
+   * - P45
+     - top
+     - c7192fb
+     - routed at 888 ps on T20's views: P44, and hold repair before routing may use the hold delay cells; the released top of both grades (R9)
+     - met (0 at a lockup latch); at flip-flops and clock gates +65.9 at 943 ps, +10.9 at 888 ps
+     - 0
+     - +5.7 (FF); flat +3.1
+     - none
+     - 0
+     - 27,961 instances, 601 hold buffers; block 290,385
+   * - R9
+     - both
+     - c7192fb
+     - ``make signoff`` from a clean checkout of release 2.1: SIGNOFF PASS under all four configurations; 25 of 25 steps (see ``release_2_1.rst``)
+     - tile +84.3 at 943 ps, +29.3 at 888 ps; top met
+     - 0
+     - tile +6.9, top +5.7 (FF)
+     -
+     - 0
+     - layouts byte for byte equal to T20 and to P45's first build
 
 Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of the top), ``tile_synthesis.rst`` (T1),
 ``tile_placement.rst`` (T2), ``top_placement.rst`` (P1, P2), ``tile_first_pass.rst`` (T3), ``tile_signoff.rst`` (T4), ``top_route.rst`` (P3), ``tile_power.rst`` (T5),
@@ -640,4 +710,4 @@ Records: ``top_ir_estimate.rst`` (P0), ``top_synthesis.rst`` (first synthesis of
 ``chain_ends.rst`` (P21, P22), ``release_1_1.rst`` (R3), ``boundary_baseline.rst`` (B1),
 ``boundary_clock.rst`` (T13 to T17, P23 to P33), ``release_1_2.rst`` (R4, R5),
 ``grade_1125_trial.rst`` (T18, P34), ``release_1_3.rst`` (R6),
-``grade_1125_closure.rst`` (T19 to T21, P35 to P39), ``release_2_0.rst`` (R7).
+``grade_1125_closure.rst`` (T19 to T21, P35 to P39), ``release_2_0.rst`` (R7), ``top_instances.rst`` (P40 to P45), ``release_2_1.rst`` (R9).

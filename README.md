@@ -11,44 +11,45 @@ per-port configuration and the per-port counters. The target is ASAP7 at
 same layout, signed off for timing and for static IR drop under a power
 virus.
 
-![The routed top of run P36: eight tiles over the strip](runs/top_routed.png)
+![The routed top of run P45: eight tiles over the strip](runs/top_routed.png)
 
-**Status: one layout serves both speed grades, and all four sign-off configurations give SIGNOFF PASS with the release bars; one project check, the top's instance count, misses.** The strip tile (run T20) and the top with its eight tiles (run P36) are built at 888 ps. Each passed a whole run of the sign-off command with `--release` at 1.06 GHz (`carvel_tile`, `carvel_top`, 943 ps) and at 1.125 GHz (`carvel_tile_1125`, `carvel_top_1125`, 888 ps), in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from clean checkouts (runs R7 and R8, release 2.0). The project's checks (SLVT share, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power at three levels, virus activity, IR maps) pass at both grades, the 1.06 GHz virus activity with the fix of commit ad0a803, and the pending list is empty. The top's instance count, 28,621, is 4.0% over the corrected plan where the check allows 2%, because of hold buffers and the repair at 888 ps (`runs/grade_1125_closure.rst`); the block's, 291,045, is within it. The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
+**Status: one layout serves both speed grades; all four sign-off configurations give SIGNOFF PASS with the release bars, and every project check passes.** The strip tile (run T20) and the top with its eight tiles (run P45) are built at 888 ps. Each passed a whole run of the sign-off command with `--release` at 1.06 GHz (`carvel_tile`, `carvel_top`, 943 ps) and at 1.125 GHz (`carvel_tile_1125`, `carvel_top_1125`, 888 ps), in functional and scan shift modes at every corner, with the outline goals and the project's faults in, in `make signoff` from a clean checkout (run R9, release 2.1), which passed all 25 of its steps. The project's checks (SLVT share, instance counts, utilization, channels, four-state reset, flat timing, setup at flip-flops, clock insertion, scan shift, bench power at three levels, virus activity, IR maps) pass at both grades, and the pending list is empty. The top has 27,961 instances, 1.6% over the corrected plan where the check allows 2%, and the block 290,385 (`runs/top_instances.rst`). The RTL is frozen at commit eec8b15. The releases are described at the end of this file.
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst` at the commits named there.
 Flat figures come from the project's scripts on the signed-off layouts. The
-same layouts (T20, P36) serve both grades; R7 rebuilt them with every
-recorded figure, and R8 rebuilt R7's DEFs byte for byte.
+same layouts (T20, P45) serve both grades; R9 rebuilt T20 byte for byte
+equal to release 2.0's and P45 equal to its first build.
 
 | target | requirement | 1.06 GHz (943 ps) | 1.125 GHz (888 ps) | run |
 |---|---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +84.3 ps; top met, 0 ps only where a lockup latch borrows; at flip-flops and clock gates of the top +70.1 ps (sign-off), +59.6 ps (flat) | tile +29.3 ps; top met, 0 ps at a lockup latch; at flip-flops and clock gates +15.1 ps (sign-off), +20.9 ps (flat) | T20, P36 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.9 ps; top +7.2 ps; flat +4.6 ps | the same | T20, P36 |
-| scan shift at 100 MHz | slack >= 0 | tile +4,304 ps setup; top +871.5 ps setup, +7.2 ps hold | tile the same; top +816.5 ps setup, 55 ps less than at 943 ps, +7.2 ps hold | T20, P36 |
-| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 595 ps, 565 ps for `in_valid`, and 630 ps, from the top's measured share) | met at every corner | T20, P36 |
-| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | met at every corner (the same 1,040 ps of a 1,776 ps `clk_cfg` period) | P36 |
-| `clk_core` insertion from the corner pin | <= 595 ps | 582.6 ps at SS, flat | the same layout and clock tree | P36 |
-| `clk_cfg` insertion from the corner pin | <= 714 ps | 580.2 ps at SS, flat | the same | P36 |
-| skew across all tiles | <= 100 ps | 85.8 ps at SS, flat | the same | P36 |
-| port registers about each level's mean (sign-off clock check) | 5% of the period | tile 38.7 of 47.2 ps; top 31.1 of 47.2 ps | tile 38.7 of 44.4 ps; top 31.1 of 44.4 ps | T20, P36 |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +84.3 ps; top met, 0 ps only where a lockup latch borrows; at flip-flops and clock gates of the top +65.9 ps (sign-off), +66.8 ps (flat) | tile +29.3 ps; top met, 0 ps at a lockup latch; at flip-flops and clock gates +10.9 ps (sign-off), +16.7 ps (flat) | T20, P45 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.9 ps; top +5.7 ps; flat +3.1 ps | the same | T20, P45 |
+| scan shift at 100 MHz | slack >= 0 | tile +4,304 ps setup; top +873.9 ps setup, +5.7 ps hold | tile the same; top +818.9 ps setup, 55 ps less than at 943 ps, +5.7 ps hold | T20, P45 |
+| stream input and output delay | 425 ps, 470 ps at the top | met at every corner (tile budgets 595 ps, 565 ps for `in_valid`, and 630 ps, from the top's measured share) | met at every corner | T20, P45 |
+| AXI4-Lite input and output delay | 1,040 ps of `clk_cfg` | met at every corner | met at every corner (the same 1,040 ps of a 1,776 ps `clk_cfg` period) | P45 |
+| `clk_core` insertion from the corner pin | <= 595 ps | 584.7 ps at SS, flat | the same layout and clock tree | P45 |
+| `clk_cfg` insertion from the corner pin | <= 714 ps | 578.1 ps at SS, flat | the same | P45 |
+| skew across all tiles | <= 100 ps | 86.5 ps at SS, flat | the same | P45 |
+| port registers about each level's mean (sign-off clock check) | 5% of the period | tile 38.7 of 47.2 ps; top 32.3 of 47.2 ps | tile 38.7 of 44.4 ps; top 32.3 of 44.4 ps | T20, P45 |
 | tile utilization | 52% routed | 51.6% | the same | T20 |
-| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,542 um2 (72.576 by 145.26 um), 101,950 um2 (623.088 by 163.62 um) | the same | T20, P36 |
-| channels between tiles | <= 10 um | 5.04 um | the same | P36 |
-| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | the same | T20, P36 |
-| SLVT share | <= 28% at each level | tile 7.6%, top 4.4% | the same | T20, P36 |
-| static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.382%, top 0.970%; 11.83 mV (1.69%) at 1.25 times | tile 0.405%, top 1.030%; 12.56 mV (1.79%) at 1.25 times | T20, P36 |
-| virus power draws the most | more than any bench run at that clock, same routed netlist | tile: virus 26.3 mW, next run 13.0 mW (the 888 ps run), sustained 12.2 mW; top's own cells: virus 13.1 mW, next run 8.2 mW, sustained 6.5 mW; whole block: virus 222.8 mW, next run 112.2 mW (the 888 ps run), sustained 104.5 mW | tile: virus 27.9 mW, next run 13.2 mW, sustained 12.7 mW; top's own cells: virus 13.9 mW, next run 8.7 mW, sustained 6.7 mW; whole block: virus 236.5 mW, next run 114.1 mW (overflow), sustained 108.7 mW | T20, P36 |
-| instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,803 (plan 32,664), top 28,621 (plan 27,518, **4.0% over, the check allows 2%**), block 291,045 (plan 288,830) | the same | T20, P36 |
-| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | the same | T20, P36 |
+| outline at RTL freeze | tile <= 10,600 um2, top <= 102,500 um2 | 10,542 um2 (72.576 by 145.26 um), 101,950 um2 (623.088 by 163.62 um) | the same | T20, P45 |
+| channels between tiles | <= 10 um | 5.04 um | the same | P45 |
+| layers | tile M1-M6, top M1-M7, M8 and M9 power | tile signals on M2-M6; top on M2-M7, none on M7 over the tiles | the same | T20, P45 |
+| SLVT share | <= 28% at each level | tile 7.6%, top 3.9% | the same | T20, P45 |
+| static IR drop, virus power, bumps only | tile 0.8%, top 1.6% (3% at 1.25 times) | tile 0.382%, top 0.914%; 11.33 mV (1.62%) at 1.25 times | tile 0.405%, top 0.970%; 12.03 mV (1.72%) at 1.25 times | T20, P45 |
+| virus power draws the most | more than any bench run at that clock, same routed netlist | tile: virus 26.3 mW, next run 13.0 mW (the 888 ps run), sustained 12.2 mW; top's own cells: virus 12.9 mW, next run 8.1 mW, sustained 6.4 mW; whole block: virus 222.6 mW, next run 112.1 mW (the 888 ps run), sustained 104.4 mW | tile: virus 27.9 mW, next run 13.2 mW, sustained 12.7 mW; top's own cells: virus 13.7 mW, next run 8.5 mW, sustained 6.6 mW; whole block: virus 236.4 mW, next run 113.9 mW (overflow), sustained 108.6 mW | T20, P45 |
+| instances, taps, fill and decap aside | estimate: tile 26,000, top 11,000, about 219,000 placed | corrected plan (plan, Planned size): tile 32,803 (plan 32,664), top 27,961 (plan 27,518, 1.6% over, the check allows 2%), block 290,385 (plan 288,830) | the same | T20, P45 |
+| scan chains | 8 a tile, 8 at the top through every tile | shift simulation of both routed netlists: 8 chains each, lengths add up to 7,037 and 59,605 flip-flops; each top chain ends on a flip-flop beside its port | the same | T20, P45 |
 | input register to output register | <= 10 cycles | at most 9 (queue derivation); the bench assertion holds | the same | |
-| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run, where non-MACsec frames of 65 to 70 bytes overflow at any depth | 400.17 Gb/s at the least (`bench_min_line_gbps`); 400.24 Gb/s in the speed grade's run, where none overflow | T20, P36 |
+| throughput | 400 Gb/s for any mix | 400.17 Gb/s in the sustained run, where non-MACsec frames of 65 to 70 bytes overflow at any depth | 400.17 Gb/s at the least (`bench_min_line_gbps`); 400.24 Gb/s in the speed grade's run, where none overflow | T20, P45 |
 | `FIFO_DEPTH` | 2 to 5, planned 3 | 3 | 3 | T20 |
 
-The figures of T20 and P36 come from commit 3316879 (see `runs/runs.rst`);
-sign-off reads a virus power of 25.7 mW a tile and 218.7 mW for the block at
-943 ps, and 27.3 and 232.2 mW at 888 ps.
+The figures of T20 come from commit 3316879 and those of P45 from commit
+c7192fb, in run R9 (see `runs/runs.rst`); sign-off reads a virus power of
+25.7 mW a tile and 218.6 mW for the block at 943 ps, and 27.3 and 232.1 mW
+at 888 ps.
 
 ## Layout of the repository
 
@@ -109,6 +110,66 @@ sign-off, 1.6d), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Verilator and Yosys, and the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`. Only a `signoff` run that ends in SIGNOFF
 PASS signs a level off.
+
+## Release 2.1
+
+Release 2.1 is commit c7192fb, with the documents and run records of the
+commits after it. It closes the top's instance count, the one step of
+`make signoff` that failed in release 2.0. The tile (run T20) is unchanged.
+The top (run P45) differs from P36 in its port buffers and its hold repair
+(`runs/top_instances.rst`):
+
+- the stream's data, start and end inputs take the hold delay cell HB2 as
+  their port buffer instead of HB1, 7.5 ps slower at FF. In P36 the trunk
+  reached tiles 2 and 3 last, and 451 hold buffers stood at their `in_data`
+  pins; in P45, 3 stand at the tiles' stream pins. `in_valid` keeps HB1,
+  because its tile budget allows less of the top's share;
+- the 41 AXI inputs that each meet one of the slave's registers take HB4
+  instead of BUFx2, for the shift mode's hold, which asked four to seven
+  hold buffers a bit;
+- the top's hold repair before routing may use the kit's hold delay cells
+  HB1 to HB4, where one stands for two or three plain buffers. The tile
+  names none, and its layout is the same.
+
+`make signoff` from a clean checkout of c7192fb with an empty build folder
+(run R9, `runs/release_2_1.rst`) rebuilt T20 byte for byte equal to release
+2.0's and P45 equal to its first build, gave SIGNOFF PASS under all four
+configurations with every recorded figure within the record check's 2%, and
+passed all 25 of its steps in 252 minutes.
+
+| figure | release 2.0 at 943 ps | release 2.0 at 888 ps | release 2.1 at 943 ps | release 2.1 at 888 ps |
+|---|---|---|---|---|
+| layouts | T20, P36 (built at 888 ps) | the same | T20, P45 (built at 888 ps) | the same |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
+| instances: tile, top, block | 32,803, 28,621 (4.0% over the plan), 291,045 | the same | 32,803, 27,961 (1.6% over the plan), 290,385 | the same |
+| top hold buffers | 1,296 | the same | 601 | the same |
+| top setup at flip-flops and clock gates: sign-off, flat | +70.1, +59.6 ps | +15.1, +20.9 ps | +65.9, +66.8 ps | +10.9, +16.7 ps |
+| hold at FF: tile, top, flat | +6.9, +7.2, +4.6 ps | the same | +6.9, +5.7, +3.1 ps | the same |
+| stream hold at FF (top sign-off): inputs at the tile pins, outputs | +18.6, +68.6 ps | the same | +22.0, +69.8 ps | the same |
+| top scan shift setup at SS | +871.5 ps | +816.5 ps | +873.9 ps | +818.9 ps |
+| insertion of `clk_core`, `clk_cfg`, skew over the tiles (SS) | 582.6, 580.2, 85.8 ps | the same | 584.7, 578.1, 86.5 ps | the same |
+| top port registers from the mean (clock check's band) | 31.1 of 47.2 ps | 31.1 of 44.4 ps | 32.3 of 47.2 ps | 32.3 of 44.4 ps |
+| SLVT share of the top | 4.4% | the same | 3.9% | the same |
+| sign-off virus power: tile, block | 25.7, 218.7 mW | 27.3, 232.2 mW | 25.7, 218.6 mW | 27.3, 232.1 mW |
+| static drop at virus power: top VDD, VSS | 0.970%, 0.862% | 1.030%, 0.915% | 0.914%, 0.846% | 0.970%, 0.898% |
+| bench power, virus against the next run: block | 222.8 against 112.2 mW | 236.5 against 114.1 mW | 222.6 against 112.1 mW | 236.4 against 113.9 mW |
+| CI | 1,214 s (11 steps, beside R7's first 20 minutes) | | 1,711 s (11 steps, rehearsal beside R9's first sign-off run) | |
+| `make signoff` | R7: 207 min, R8: 203 min; 24 of 25 steps | | R9: 252 min; 25 of 25 steps | |
+
+Closed in this release:
+
+- the top's instance count: 27,961 against the plan's 27,518 and the
+  check's limit of 28,068, so `make signoff` passes every step.
+
+Open:
+
+- the top's margin under the instance limit is 107 cells. Builds of the top
+  that differ by a few cells were seen to differ by up to 150 hold buffers
+  (runs P42 and P44), so a later change of the top's flow may cross the
+  limit again; the trunk's net that reaches tiles 2 and 3 late is still
+  routed round by the die's edge (plan, Clock);
+- surviving mutants, electromigration, dynamic IR drop and crosstalk, and
+  the die areas' closeness to their outline goals, as in release 2.0 below.
 
 ## Release 2.0
 
@@ -175,8 +236,8 @@ Closed in this release:
 
 Open:
 
-- the top's instance count, 28,621 against the plan's 27,518 and the
-  check's limit of 28,068: 691 more hold buffers, at the tiles' `in_data`
+- the top's instance count (closed in release 2.1), 28,621 against the
+  plan's 27,518 and the check's limit of 28,068: 691 more hold buffers, at the tiles' `in_data`
   pins (451, most in tiles 2 and 3) and at the counters' read registers
   (489 at the strip's registers against 98), because the strip's own trees
   came out about 9 ps shallower, and 423 more cells from synthesis and
